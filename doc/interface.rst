@@ -1,0 +1,326 @@
+.. ===========================================================================
+.. interface.rst : ports, packets and reset behaviour of Siskin-ACQ
+.. ===========================================================================
+
+=================================
+Siskin-ACQ interface
+=================================
+
+Siskin-ACQ is controlled over one 64-bit AXI4-Stream input and returns its
+answers over one 64-bit AXI4-Stream output. Samples arrive on a separate
+front-end bus in their own clock domain. This document gives everything that
+can be observed at the ports, so that a testbench can be written from it
+alone. Processing and arithmetic are given in the specification
+(*Siskin-ACQ specification*, sections 3 to 6).
+
+1 Ports
+=======
+
+The block has the ports below. Every input of the core domain is sampled on
+the rising edge of ``clk``, and every input of the front-end domain on the
+rising edge of ``fe_clk``.
+
+==================  =====  =====  ==========  ===================================
+Port                Dir    Width  Clock       Function
+==================  =====  =====  ==========  ===================================
+``clk``             in     1      n/a         core clock, 1.06 GHz
+``rst_n``           in     1      async       core reset, active low
+``fe_clk``          in     1      n/a         front-end clock, 65.536 MHz
+``fe_rst_n``        in     1      async       front-end reset, active low
+``fe_data``         in     8      fe_clk      two samples, earlier in bits 3:0
+``fe_valid``        in     1      fe_clk      ``fe_data`` holds a byte
+``s_axis_tdata``    in     64     clk         request beat
+``s_axis_tvalid``   in     1      clk         request beat valid
+``s_axis_tlast``    in     1      clk         last beat of a request packet
+``s_axis_tready``   out    1      clk         request beat accepted
+``m_axis_tdata``    out    64     clk         response beat
+``m_axis_tvalid``   out    1      clk         response beat valid
+``m_axis_tlast``    out    1      clk         last beat of a response packet
+``m_axis_tready``   in     1      clk         response beat taken
+``scan_en``         in     1      static      scan shift enable
+``test_mode``       in     1      static      reset and clock bypass for test
+``scan_in``         in     16     shift       scan chain inputs
+``scan_out``        out    16     shift       scan chain outputs
+==================  =====  =====  ==========  ===================================
+
+In functional use ``scan_en`` and ``test_mode`` are held low. ``scan_out`` is
+driven low in the RTL and carries the chains only in the netlist after scan
+stitching.
+
+A beat transfers in a cycle in which both ``tvalid`` and ``tready`` are high.
+``m_axis_tdata`` and ``m_axis_tlast`` hold their value while ``m_axis_tvalid``
+is high and ``m_axis_tready`` is low, and ``m_axis_tvalid`` never falls
+before its beat transfers, except on a core reset.
+
+2 Samples
+=========
+
+Each ``fe_data`` byte carries two consecutive samples. The earlier sample is
+in bits 3 to 0 and the later one in bits 7 to 4. A sample holds a 2-bit I and
+a 2-bit Q value in sign and magnitude form.
+
+=====  ===================  =====================================
+Bit    Field                Value
+=====  ===================  =====================================
+0      I sign               0 positive, 1 negative
+1      I magnitude          0 gives 1, 1 gives 3
+2      Q sign               0 positive, 1 negative
+3      Q magnitude          0 gives 1, 1 gives 3
+=====  ===================  =====================================
+
+A capture takes the first 8,192 bytes offered with ``fe_valid`` high once
+capture is armed, which gives 16,384 samples (4 ms at 4.096 Msps). The unit
+accepts a byte in every ``fe_clk`` cycle. Capture is armed in the front-end
+domain no later than the eighth rising edge of ``fe_clk`` after the START
+packet's last beat transfers, so a source that starts sending on that edge or
+later loses no byte. Bytes offered while capture is not armed, while either
+reset is asserted, or after the 8,192nd byte of the capture, are dropped.
+
+3 Packets
+=========
+
+Every packet on either stream is a whole number of 64-bit beats, and its last
+beat has ``tlast`` high. The first beat is the header, laid out as below.
+
+==========  =====================================
+Bits        Field
+==========  =====================================
+63:56       opcode
+55:48       tag, returned in the response
+47:0        fields of the opcode
+==========  =====================================
+
+3.1 Requests
+------------
+
+The block accepts the requests below. Any other opcode is refused.
+
+======  ==========  ======  ==================================================
+Code    Name        Beats   Fields of the header
+======  ==========  ======  ==================================================
+0x01    CODE_LOAD   65      bit 0: slot. The header is followed by 64 data beats
+0x02    CONFIG      1       bit 0: code slot; 15:8: first bin (signed);
+                            23:16: bin count; 39:24: threshold (Q8.8)
+0x03    START       1       bit 0: reuse the held snapshot (no capture)
+0x04    STATUS      1       none
+0x05    ABORT       1       none
+======  ==========  ======  ==================================================
+
+Data beat *i* of a CODE_LOAD (*i* from 0 to 63) carries chips 64\ *i* to
+64\ *i* + 63 of the pilot code, chip 64\ *i* + *j* in bit *j*. A chip bit of 0
+stands for +1 and a bit of 1 for -1. Chips 4,092 to 4,095 are loaded like the
+rest and are never used.
+
+Bits of a header that no field uses are ignored. The threshold is the
+peak-to-mean power ratio that declares a detection, in units of 1/256.
+
+3.2 Responses
+-------------
+
+Every request gets exactly one response packet, sent after its last beat has
+transferred. START gets its response when the acquisition ends. The response
+opcodes are below.
+
+======  ==========  ======  ======================================
+Code    Name        Beats   Sent for
+======  ==========  ======  ======================================
+0x80    ACK         1       CODE_LOAD, CONFIG, ABORT that succeed
+0x81    RESULT      5       START, when its acquisition ends
+0x82    STATUS      1       STATUS
+0x83    ERROR       1       every refused request
+======  ==========  ======  ======================================
+
+ACK and ERROR carry the request's opcode in bits 47:40. ERROR carries the
+error kind in bits 7:0, from the table below. A refused request changes
+nothing in the block.
+
+=====  ==============  =====================================================
+Kind   Name            Cause
+=====  ==============  =====================================================
+1      UNKNOWN         opcode not in the request table
+2      LENGTH          ``tlast`` not on the packet's last beat
+3      BUSY            CODE_LOAD, CONFIG or START while an acquisition runs
+4      SLOT_INVALID    START whose configured code slot holds no valid code
+5      BAD_CONFIG      CONFIG with a bin count of 0
+6      NO_SNAPSHOT     START with reuse set while no snapshot is held
+=====  ==============  =====================================================
+
+A packet whose ``tlast`` comes early is refused at that beat. A packet that
+runs past its length is read to its ``tlast`` and then refused. Where a
+packet has more than one fault, the lowest kind number in the table is
+returned, with one exception: a CODE_LOAD whose slot is busy is refused as
+BUSY whatever its length.
+
+The STATUS response has the fields below.
+
+=======  ====================================================
+Bits     Field
+=======  ====================================================
+47:44    phase (table in section 4)
+43:40    LANES
+39       slot 1 holds a valid code
+38       slot 0 holds a valid code
+37       a snapshot is held
+36       code slot of the configuration
+35:28    first bin of the configuration (signed)
+27:20    bin count of the configuration
+15:0     threshold of the configuration
+=======  ====================================================
+
+The RESULT packet has five beats. Its header carries the START's tag.
+
+=====  ========  =====================================================
+Beat   Bits      Field
+=====  ========  =====================================================
+0      63:56     0x81
+0      55:48     tag of the START
+0      0         detected: peak x 2\ :sup:`20` >= threshold x bin sum
+0      1         aborted by ABORT
+0      2         capture error: front-end reset while capture was armed
+0      3         sample overflow: a byte found the sample FIFO full
+0      4         delay power saturated in some cell of some bin
+1      7:0       best bin (signed)
+1      19:8      coarse delay, decimated samples (0 to 4,095)
+1      33:20     refined delay, quarter chips (0 to 16,383)
+1      35:34     Doppler offset: 1 (+1/3 bin), 0, or 3 (-1/3 bin)
+2      15:0      peak delay power
+2      43:16     sum of the best bin's delay power array
+3      23:0      search cycles
+3      47:24     preparation cycles
+3      63:48     correlation cycles
+4      39:0      refined correlator power
+=====  ========  =====================================================
+
+Bits not listed are 0. The cycle counters count the phases that ran
+(section 4). After ABORT or a capture error only beat 0 is meaningful, and
+beats 1 to 4 are 0.
+
+4 Operation
+===========
+
+After reset both code slots are empty, no snapshot is held, and the
+configuration holds its defaults: code slot 0, first bin -20, bin count 41
+and threshold 0x0C00 (12.0). A host loads a code, configures the search and
+sends START. Capture then takes 8,192 bytes, the engine computes, and the
+RESULT packet follows. START with the reuse bit set searches the snapshot that
+is already held, which lets a second code or span be tried on the same
+samples.
+
+The phases of an acquisition are numbered as below, and STATUS reports the
+current one.
+
+=====  ===========  ===================================================
+Phase  Name         Activity
+=====  ===========  ===================================================
+0      IDLE         none
+1      CAPTURE      sample capture, then flush of the sample FIFO
+2      FILTER       sideband filters
+3      REPLICA      replica generation
+4      FORWARD      forward transforms of replica, upper and lower band
+5      SEARCH       Doppler search, one pass per bin
+6      CORRELATE    correlator refinement
+=====  ===========  ===================================================
+
+4.1 Acquisition timing
+----------------------
+
+Let *t*\ :sub:`s` be the cycle in which the START packet's last beat
+transfers. With reuse set, FILTER begins in cycle *t*\ :sub:`s` + 2. Without
+reuse, capture is armed in cycle *t*\ :sub:`s` + 2, and FILTER begins two
+cycles after the last snapshot word is written. From FILTER on every phase
+has the exact length below, with N the bin count and LANES = 4.
+
+==========  ==============================  ================
+Phase       Length in cycles                At LANES = 4
+==========  ==============================  ================
+FILTER      T\ :sub:`F` = 4,096 + 32         4,128
+REPLICA     T\ :sub:`R` = 512 + 32           544
+FORWARD     3 x 6 x T\ :sub:`S`              19,008
+SEARCH      N x T\ :sub:`B`                  N x 12,688
+CORRELATE   see below
+==========  ==============================  ================
+
+Here T\ :sub:`S` = 4,096 / LANES + 32 is the length of one transform stage and
+T\ :sub:`B` = 12 x T\ :sub:`S` + 16 the length of one bin. CORRELATE begins
+right after SEARCH, in cycle *c*\ :sub:`0`. The correlator reads snapshot word
+*w* (0 to 255) at the memory in cycle *c*\ :sub:`0` + 17 + 4\ *w*, so the last
+snapshot read is in cycle *c*\ :sub:`0` + 1,037. The RESULT header is offered
+on ``m_axis`` exactly 12 cycles after that read, when the output is free. This
+latency is the correlator latency, and the limit on it is 13 cycles.
+
+The result's cycle counters hold FILTER to the end of FORWARD (preparation),
+SEARCH, and CORRELATE up to the RESULT header (correlation), so
+preparation = T\ :sub:`F` + T\ :sub:`R` + 18 x T\ :sub:`S`, search =
+N x T\ :sub:`B` and correlation = 1,049.
+
+4.2 Detection and results
+-------------------------
+
+The search keeps, over all bins, the largest delay power with its delay and
+bin, and the sum of that bin's whole array. A bin replaces the best only if
+its maximum is strictly larger, so the first bin in search order wins a tie.
+Within a bin, ties go to the smallest delay modulo 1,024, then to the smallest
+delay. The result is detected when peak x 2\ :sup:`20` >= threshold x sum.
+The correlator then refines delay and Doppler around the best cell whether or
+not it was detected.
+
+5 Requests that meet
+====================
+
+Requests and events can meet on one resource. The outcome of each case is
+below.
+
+=================================================  ==========================================
+Case                                               Outcome
+=================================================  ==========================================
+CODE_LOAD or CONFIG while an acquisition runs      read to its end, refused BUSY, nothing changes
+START while an acquisition runs                    refused BUSY
+START with the configured slot not valid           refused SLOT_INVALID, capture stays unarmed
+START with reuse and no snapshot held              refused NO_SNAPSHOT
+CODE_LOAD into the configured slot, then START     the START uses the new code
+CODE_LOAD cut short or too long                    refused LENGTH, slot left invalid
+STATUS while an acquisition runs                   answered, the acquisition goes on
+ABORT while an acquisition runs                    RESULT with aborted set, then ACK
+ABORT while idle                                   ACK, nothing else
+Two responses ready in one cycle                   RESULT first, then the other
+``m_axis_tready`` low while a response waits       ``s_axis_tready`` low until it is taken
+Front-end reset while capture is armed             RESULT with capture error set
+=================================================  ==========================================
+
+A CODE_LOAD clears its slot's valid flag when its header transfers, if it is
+not refused BUSY, and sets it only when exactly 64 data beats end with
+``tlast``. The snapshot is held from the end of a capture until a core reset,
+the arming of the next capture, or an abort during capture. Responses leave in
+the order in which they become ready.
+
+``s_axis_tready`` is high whenever the block is out of reset, except while a
+response is ready and not yet taken. A request beat may therefore wait on
+``m_axis_tready``, and a host that never takes responses stalls its own
+requests.
+
+6 Resets
+========
+
+Each clock domain has its own reset, asserted asynchronously. The outcome of
+each reset alone is given below.
+
+========================  ===================================================
+Reset                     Outcome
+========================  ===================================================
+``rst_n`` low             ``s_axis_tready`` and ``m_axis_tvalid`` low at once;
+                          sequencer idle; configuration at its defaults; both
+                          code slots empty; no snapshot held; any packet in
+                          flight, in or out, is dropped; the sample FIFO is
+                          emptied on both sides
+``fe_rst_n`` low          bytes dropped; the sample FIFO is emptied on both
+                          sides; a capture in progress ends the acquisition
+                          with a capture error RESULT; configuration, code
+                          slots and a held snapshot stay
+========================  ===================================================
+
+A reset pulse of any length, even one shorter than a period of the other
+clock, empties the FIFO on both sides. After ``rst_n`` rises,
+``s_axis_tready`` stays low for at least the first three ``clk`` cycles and
+rises by the sixth, and a beat offered in those cycles simply waits. After
+``fe_rst_n`` rises, a byte offered in the first two ``fe_clk`` cycles is
+dropped. A response that was being sent when ``rst_n`` fell is not resumed.

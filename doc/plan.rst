@@ -1,0 +1,400 @@
+.. ===========================================================================
+.. plan.rst : Siskin-ACQ specification, floorplan and clocking
+.. ===========================================================================
+
+===============================
+Siskin-ACQ specification
+===============================
+
+1 Design
+========
+
+Siskin-ACQ acquires the Galileo E1 pilot from one 4 ms snapshot of 2-bit I/Q
+samples taken at 4.096 Msps. It captures the snapshot, splits it into its two
+BOC(1,1) sidebands, searches every Doppler bin of the configured span with
+FFT-based circular correlation, and refines the best cell with a bank of 27
+time-domain correlators. The approach follows *Fast Acquisition Unit for
+GPS/GALILEO Receivers in Space Environment*, section V, with one coherent
+period and no non-coherent integration.
+
+The block ``siskin_acq`` is flat, built on ASAP7, and holds ten single-port
+SRAM macros. The core clock ``clk`` runs at 1.06 GHz (943 ps) and the
+front-end clock ``fe_clk`` at 65.536 MHz (15.258 ns), asynchronous to it.
+Ports, packets and reset outcomes are given in *Siskin-ACQ interface*.
+
+1.1 Processing sequence
+-----------------------
+
+An acquisition runs the phases below in order, one at a time. The exact length
+of each phase is given in *Siskin-ACQ interface*, section 4.1.
+
+==========  =======================  =========================  =======================
+Phase       Reads                    Writes                     Unit
+==========  =======================  =========================  =======================
+CAPTURE     sample bus               snapshot                   ``acq_capture``
+FILTER      snapshot                 sideband banks (time)      ``acq_sideband``
+REPLICA     code slot                work banks (time)          ``acq_replica``
+FORWARD     own bank, work           replica, sideband banks    ``acq_fft``
+SEARCH      sideband banks, replica  work, delay power          ``acq_fft``, ``acq_peak``
+CORRELATE   snapshot, code slot      none                       ``acq_corr``
+==========  =======================  =========================  =======================
+
+The sequencer ``acq_seq`` parses requests, holds the configuration and code
+slot flags, starts each phase and builds the response packets.
+
+1.2 Units
+---------
+
+The RTL is divided into the units below, one module per file.
+
+=====================  =========  ==============================================
+Module                 Clock      Content
+=====================  =========  ==============================================
+``acq_capture``        both       sample register, asynchronous FIFO, packing
+``acq_sideband``       clk        two centred FIR filters with decimation by 4
+``acq_replica``        clk        code reader and chip-to-sample expansion
+``acq_fft``            clk        radix-4 engine: addresses, butterfly, twiddles
+``acq_peak``           clk        running maximum, bin sums
+``acq_corr``           clk        3 carrier NCOs, 27 correlators, 27-way maximum
+``acq_seq``            clk        stream parser, configuration, phases, packets
+``acq_sram_256x256``   clk        macro wrapper with request and read registers
+``acq_sram_128x64``    clk        macro wrapper with request and read registers
+``acq_icg``            both       clock gate cell
+``acq_sync``           both       two-flop synchronizer
+``acq_reset_sync``     both       reset synchronizer with test bypass
+=====================  =========  ==============================================
+
+Constants shared by the units (LANES, shifts, opcodes and phase lengths) are
+in ``acq_pkg``.
+
+2 Clocks, resets and modes
+==========================
+
+The clocks and modes keep the names below in every file.
+
+==========  ===============  =================================================
+Name        Kind             Value
+==========  ===============  =================================================
+``clk``     core clock       943 ps in mode func, 10 ns in mode shift
+``fe_clk``  front-end clock  15.258 ns in mode func, 10 ns in mode shift
+``func``    mode             ``scan_en`` = 0, ``test_mode`` = 0
+``shift``   mode             ``scan_en`` = 1, ``test_mode`` = 1
+==========  ===============  =================================================
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``acq_reset_sync`` after two edges of its clock. Functional
+flip-flops reset synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset, so only the reset synchronizers hold asynchronous-reset
+cells. ``test_mode`` bypasses them so that scan controls every reset. The
+synchronized reset passes through one register in each unit before it fans
+out, because a single net to every flip-flop cannot cross the 540 um block in
+one cycle.
+
+Each unit owns one clock gate, ``acq_icg``, whose enable is the unit's busy
+state ORed with its registered reset, so that every gated flip-flop is clocked
+while its reset is asserted. The test enable of every gate is ``scan_en``.
+
+The clock-domain crossings are listed below. Each is bounded by one core
+period with its hold check cut (section 10).
+
+================================  ===========  =====================================
+Signal                            Direction    Scheme
+================================  ===========  =====================================
+FIFO write pointer (Gray)         fe to core   two-flop synchronizer
+FIFO read pointer (Gray)          core to fe   two-flop synchronizer
+FIFO data words                   fe to core   qualified by the synchronized pointer
+capture arm level                 core to fe   two-flop synchronizer
+arm acknowledgement               fe to core   two-flop synchronizer
+raw ``rst_n``, ``fe_rst_n``       both         asynchronous clear of the FIFO resets
+================================  ===========  =====================================
+
+3 Memories
+==========
+
+Every memory is a single-port macro behind a wrapper that registers the
+request (enable, write enable, address, write data) beside the macro and
+holds the read data in a register that loads only in the cycle after an
+enabled read. A read requested by a unit in cycle *t* reaches the macro in
+*t* + 1 and its data is available to the unit in cycle *t* + 3. A write
+requested in cycle *t* is stored at the end of cycle *t* + 1.
+
+==================  =================  ===========================================
+Instance            Macro              Content and word
+==================  =================  ===========================================
+``u_snapshot``      fakeram7_256x256   samples 64\ *w* to 64\ *w* + 63, sample *j*
+                                       in bits 4\ *j* + 3 : 4\ *j*
+``u_spec_u0, u1``   fakeram7_256x256   upper sideband, 8 points of 16-bit I and Q
+``u_spec_l0, l1``   fakeram7_256x256   lower sideband, 8 points of 16-bit I and Q
+``u_work0, u1``     fakeram7_256x256   transform in progress, 8 points
+``u_replica``       fakeram7_256x256   conjugate replica spectrum, 16 points of
+                                       8-bit I and Q
+``u_power``         fakeram7_256x256   delay power, 16 values of 16 bits
+``u_code``          fakeram7_128x64    slot *s* chips 64\ *i* to 64\ *i* + 63 at
+                                       word 64\ *s* + *i*
+==================  =================  ===========================================
+
+3.1 Point arrays
+----------------
+
+The sideband and work memories each hold a 4,096-point array as 512 words of
+8 points, split over a pair of macros. Array word *W* (0 to 511) holds points
+8\ *W* to 8\ *W* + 7, point 8\ *W* + *i* in bits 32\ *i* + 31 : 32\ *i* with the
+real part in the low 16 bits. The word is stored in bank *b* = parity(*W*) at
+address *a* = *W* >> 1. Any four words that differ only in two adjacent
+address bits then fall two in each bank.
+
+The replica array holds point 16\ *a* + *i* of its 4,096 points in bits
+16\ *i* + 15 : 16\ *i* of address *a*, real part in the low byte.
+
+The delay power array holds the 4,096 delay powers of one bin. Value *i*
+(bits 16\ *i* + 15 : 16\ *i*) of address *a* is the power of delay
+8 x (*a* >> 1) + (*i* mod 8) + 1,024 x (2 x (*a* mod 2) + *i* div 8).
+
+4 Capture
+=========
+
+The front-end side registers ``fe_data`` and ``fe_valid``, and writes each
+valid byte into an asynchronous FIFO of eight bytes while its synchronized
+copy of the arm level is high. The core side reads the FIFO, packs 32 bytes
+into one snapshot word (byte *k* of the word in bits 8\ *k* + 7 : 8\ *k*) and
+writes words 0 to 255 in order. After the 8,192nd byte the arm level falls.
+The front end returns its synchronized arm level as an acknowledgement, and
+the core reads and discards bytes until the acknowledgement is low and the
+FIFO is empty. The next capture waits for that state, so no byte of one
+capture enters the next.
+
+Each side's FIFO reset synchronizer is cleared asynchronously by both raw
+resets and released on its own clock, so that even a reset shorter than one
+``fe_clk`` period clears both pointers. A byte that finds the FIFO full is
+dropped and sets the sample overflow flag of the result.
+
+5 Sideband filters
+==================
+
+Let *x*\ [*n*] (*n* from 0 to 16,383) be the snapshot's complex samples, with
+components from {-3, -1, 1, 3}. The upper and lower sideband outputs for *m*
+from 0 to 4,095 are
+
+    *U*\ [*m*] = sum over *t* = -7..7 of *h*\ [*t*] (-j)\ :sup:`t` *x*\ [(4\ *m* + *t*) mod 16,384]
+
+    *L*\ [*m*] = sum over *t* = -7..7 of *h*\ [*t*] (+j)\ :sup:`t` *x*\ [(4\ *m* + *t*) mod 16,384]
+
+with the symmetric taps below. Multiplying by (-j)\ :sup:`n` moves the
+snapshot down by fs/4 (1.024 MHz), so the upper BOC lobe lands 1 kHz below
+baseband and the lower lobe 1 kHz above it. Because (-j)\ :sup:`4m` = 1, the
+rotation depends only on the tap. Each output is centred on raw sample 4\ *m*
+and the taps wrap around the snapshot, so the code period stays circular and
+the decimated delay is the raw delay divided by four with no filter delay.
+
+====================  ==================================================
+*t*                   -7  -6  -5  -4  -3  -2  -1   0   1   2   3   4   5   6   7
+*h*\ [*t*]            -1  -2  -3   0  12  34  55  64  55  34  12   0  -3  -2  -1
+====================  ==================================================
+
+Each component is at most 834 in magnitude and is stored exactly as a 16-bit
+value. *U* goes to the upper sideband array and *L* to the lower one, point
+*m* at array position *m*.
+
+6 Replica generation
+====================
+
+The replica generator expands the configured code slot into 4,096 time
+samples at 1.024 Msps. Sample *n* takes chip *c* = floor(*n* x 4,092 / 4,096)
+and has the real value +64 for a chip bit of 0 and -64 for a bit of 1, with
+an imaginary part of 0. The samples are written into the work array at
+position *n*.
+
+7 Transforms
+============
+
+7.1 Radix-4 stages
+------------------
+
+Every transform has 4,096 points and six radix-4 decimation-in-frequency
+stages, *s* = 0 to 5. In stage *s* of the algorithm, with stride
+*S* = 4\ :sup:`5-s`, a butterfly takes the points at natural indices
+*b* + *kS* (*k* = 0 to 3), where *b* mod 4\ *S* < *S*, and writes its
+outputs *y*\ :sub:`k` back to the same indices. With *r* = *b* mod *S*, the
+outputs are
+
+    *a*\ :sub:`k` = sum over *q* = 0..3 of *x*\ :sub:`q` w\ :sup:`qk`,  with w = -j (forward) or +j (inverse)
+
+    *y*\ :sub:`k` = sat\ :sub:`16`\ ( rnd( *a*\ :sub:`k` x *T*\ (*e*\ :sub:`k`), 12 + *h*\ :sub:`s` ) ),  *e*\ :sub:`k` = (*r* x *k* x 4\ :sup:`s`) mod 4,096
+
+where *h*\ :sub:`s` is the stage's shift, rnd(*v*, *n*) = floor((*v* +
+2\ :sup:`n-1`) / 2\ :sup:`n`), and sat\ :sub:`16` clamps each component to
+-32,767 .. 32,767. The sums *a*\ :sub:`k` are exact. The complex product is
+formed exactly before rounding, and the real and imaginary parts are rounded
+and clamped on their own.
+
+The twiddle *T*\ (*e*) has real part round(4,096 cos(2\ pi\ *e*/4,096)) and
+imaginary part -round(4,096 sin(2\ pi\ *e*/4,096)) in the forward direction,
+and +round(...) in the inverse direction, rounding halves away from zero.
+*T*\ (0) = 4,096 exactly, so output *k* = 0 and every output of stage 5 are
+only rounded and clamped.
+
+A forward transform takes its input in natural order and leaves the spectrum
+with bin *f* at array position rev\ :sub:`4`\ (*f*), the base-4 digit
+reversal of *f* over six digits. An inverse transform takes its input at
+digit-reversed positions and leaves its output in natural order. In physical
+positions the stage strides are therefore 1,024, 256, 64, 16, 4 and 1 in a
+forward transform and 1, 4, 16, 64, 256 and 1,024 in an inverse one.
+
+7.2 Stage schedule
+------------------
+
+A stage handles 128 groups of four array words, 32 points and 8 butterflies
+each, at one butterfly per cycle for LANES = 4. For a physical stride *P* of 8
+or more, group *g* is the words *W* + *kP*/8 (*k* = 0 to 3), where *W* runs
+through the word indices with the two bits at *P*/8 and 2\ *P*/8 clear, in
+ascending order, and butterfly *i* takes point *i* of each word. For *P* = 4
+and *P* = 1 group *g* is words 4\ *g* to 4\ *g* + 3, and butterfly *i* takes
+points 16 x (*i* div 4) + (*i* mod 4) + 4\ *k* or 4\ *i* + *k* of the group.
+Butterflies are processed in ascending *i* within ascending *g*. A stage
+starts only when every write of the previous one has been made, and it takes
+exactly T\ :sub:`S` = 4,096 / LANES + 32 cycles.
+
+Stage 0 reads the transform's source and stages 1 to 5 read the work array.
+Stages 0 to 4 write the work array, and stage 5 writes the destination.
+
+=============================  ==================  =============================
+Transform                      Source              Destination
+=============================  ==================  =============================
+replica, forward               work (replica)      replica array, conjugated
+upper sideband, forward        upper array         upper array
+lower sideband, forward        lower array         lower array
+upper sideband, inverse        upper x replica     delay power, written
+lower sideband, inverse        lower x replica     delay power, added
+=============================  ==================  =============================
+
+7.3 Scaling
+-----------
+
+The stage shifts and conversions are below. The values are set in ``acq_pkg``
+and the model reads the same numbers.
+
+=============================  =================================================
+Transform                      Shifts *h*\ :sub:`0` .. *h*\ :sub:`5` and output
+=============================  =================================================
+sideband, forward              1 1 1 1 1 1
+replica, forward               1 1 1 1 2 2, then stage 5 stores
+                               (sat\ :sub:`8`\ (re), sat\ :sub:`8`\ (-im))
+inverse                        1 1 1 1 1 1 after the product of stage 0
+=============================  =================================================
+
+sat\ :sub:`8` clamps to -127 .. 127, and the conjugate's imaginary part is
+negated after clamping. Stage 0 of an inverse transform first forms, for each
+input point, *x* = sat\ :sub:`16`\ (rnd(*X* x *C*, 4)), where *X* is the
+sideband spectrum point and *C* the stored conjugate replica point.
+
+7.4 Doppler search
+------------------
+
+Search pass *i* (0 to N - 1) covers Doppler bin *k* = first bin + *i*,
+wrapped to the signed range -128 .. 127, so a span that passes bin 127 goes on
+at bin -128. For bin *k* the inverse transforms use the replica rotated by whole bins: spectrum bin *f* is
+multiplied by replica bin (*f* - *k* + 4) mod 4,096 for the upper sideband and
+(*f* - *k* - 4) mod 4,096 for the lower. The four bins of the sideband offset
+undo the 1 kHz shift of section 5, so both products peak at the same delay
+and bin. A bin runs the upper inverse transform, then the lower one, and
+takes exactly T\ :sub:`B` = 12 x T\ :sub:`S` + 16 cycles.
+
+Stage 5 of the upper transform writes, for every delay *d*,
+
+    *p*\ :sub:`U`\ [*d*] = min(65,535, (re(*a*)\ :sup:`2` + im(*a*)\ :sup:`2`) >> 13)
+
+from the exact sums *a* of the last stage, into the delay power array. Stage 5
+of the lower transform reads each power word back, forms
+*p*\ [*d*] = min(65,535, *p*\ :sub:`U`\ [*d*] + *p*\ :sub:`L`\ [*d*]) and writes it.
+A cell in which either minimum clamps sets the power saturation flag.
+
+7.5 Peak tracker
+----------------
+
+The peak tracker watches the sums *p*\ [*d*] of each bin as they are written.
+It keeps the bin's largest value, its delay (ties as in *Siskin-ACQ
+interface*, section 4.2) and the sum of all 4,096 values. At the end of the
+bin, the first bin, or a bin whose maximum is strictly larger than the best,
+becomes the best.
+
+8 Correlator
+============
+
+The correlator re-correlates the raw snapshot against the full BOC(1,1)
+replica at nine delays and three Doppler offsets around the best cell. The
+raw replica sample is
+
+    *r*\ [*n*] = (1 - 2 *code*\ [floor(*n* x 4,092 / 16,384)]) x (1 - 2 (floor(*n* x 8,184 / 16,384) mod 2))
+
+the code chip times a square subcarrier that is +1 in the first half of each
+chip. With coarse delay *τ* and best bin *k*, delay *d* (0 to 8) is
+*D*\ :sub:`d` = (4\ *τ* + *d* - 4) mod 16,384 and Doppler offset *o* (-1, 0,
++1) has the phase step Δ\ :sub:`o` = (*k* x 2\ :sup:`18` + *o* x 87,381) mod
+2\ :sup:`32` per raw sample. The carrier phase of sample *n* is
+φ = (*n* x Δ\ :sub:`o`) mod 2\ :sup:`32`, and its top three bits *q* select
+
+====  ===  ===  ===  ===  ===  ===  ===  ===
+*q*   0    1    2    3    4    5    6    7
+cos   2    1    -1   -2   -2   -1   1    2
+sin   1    2    2    1    -1   -2   -2   -1
+====  ===  ===  ===  ===  ===  ===  ===  ===
+
+Each correlator sums, exactly,
+
+    *Z*\ :sub:`o,d` = sum over *n* of (*x*\ [*n*] x (cos - j sin)) x *r*\ [(*n* - *D*\ :sub:`d`) mod 16,384]
+
+and its power is re(*Z*)\ :sup:`2` + im(*Z*)\ :sup:`2`, a 37-bit value. The
+largest of the 27 powers is the main peak, ties going to the lowest index
+9 x (*o* + 1) + *d*. Its delay *D*\ :sub:`d` is the refined delay in quarter
+chips and *o* the Doppler offset. The array takes 16 samples a cycle, so one
+snapshot word lasts four cycles and each accumulator adds 16 terms in one
+cycle.
+
+9 Test
+======
+
+Every functional flip-flop is a scan flip-flop on one of 16 chains at 100 MHz.
+Chains 0 to 14 hold the clk domain and are balanced to within one flip-flop,
+and chain 15 holds the fe_clk domain. No chain mixes domains or ends on a
+synchronizer's first stage. ASAP7's scan flip-flop gives only QN, so every
+chain inverts at each stage. ``test_mode`` bypasses the reset synchronizers and
+``scan_en`` is the test enable of every clock gate.
+
+10 Timing budgets
+=================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
+with 5% OCV on cells and nets and 10% on the macros, whose views are typical
+only. Uncertainty is 28 ps for setup and 8 ps for hold.
+
+Of the 943 ps period, 28 ps go to uncertainty, about 45 ps to derating and
+20 ps to setup, which leaves about 850 ps for clock-to-output, logic and wire.
+A 16-bit multiplier therefore takes two pipeline stages. The macro's read is
+218 ps after its clock, 240 ps with derating, so read data is registered
+beside the macro and used one cycle later.
+
+The ports have the budgets below, counted from the mean clock arrival at the
+port registers, so every port is registered next to its pin.
+
+=========================  =====  =========================================
+Ports                      Mode   Outside delay
+=========================  =====  =========================================
+``s_axis_*``, ``m_axis_*``  func   425 ps input and output, minimum 0
+``fe_data``, ``fe_valid``   func   6.1 ns input, minimum 0
+``scan_*``, ``test_mode``   func   30% of the clock's period
+all data ports             shift  3.0 ns input and output
+=========================  =====  =========================================
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
+
+11 Limitations
+==============
+
+A single 4 ms snapshot can straddle a transition of the pilot's secondary
+code, which splits the correlation and lowers the peak by up to the full
+signal for a transition at mid-snapshot. This is a property of single-period
+acquisition and is not corrected.
+
+The search covers bins of 250 Hz, so a signal between two bins loses up to
+0.9 dB in the FFT search. The correlator's offsets of one third of a bin
+recover most of it in the refined power.

@@ -1,0 +1,29 @@
+// ============================================================================
+// acq_reset_sync.sv : reset synchronizer with test bypass
+// ============================================================================
+
+module acq_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // asserted at once, released on the second edge
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // Scan controls the reset directly in test mode.
+  assign sync_rst_n = test_mode ? async_rst_n : stage2_q;
+
+endmodule
