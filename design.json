@@ -10,6 +10,15 @@
     "rtl/acq_capture.sv",
     "rtl/acq_sideband.sv",
     "rtl/acq_replica.sv",
+    "rtl/acq_fft_twiddle_rom.sv",
+    "rtl/acq_fft_twiddle.sv",
+    "rtl/acq_fft_cmul.sv",
+    "rtl/acq_fft_scale.sv",
+    "rtl/acq_fft_butterfly.sv",
+    "rtl/acq_fft_premult.sv",
+    "rtl/acq_fft_input.sv",
+    "rtl/acq_fft_power.sv",
+    "rtl/acq_fft_output.sv",
     "rtl/acq_fft.sv",
     "rtl/acq_peak.sv",
     "rtl/acq_corr.sv",
@@ -18,24 +27,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "fe_clk", "period_ns": 15.258, "target_ns": 15.258}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 15.258,
+      "target_ns": 15.258
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_siskin_acq",
-    "files": ["tb/tb_siskin_acq.sv"],
+    "files": [
+      "tb/tb_siskin_acq.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/acq_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_bin_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Fast Acquisition Unit for GPS/GALILEO Receivers in Space Environment"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/siskin_acq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_bin_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Fast Acquisition Unit for GPS/GALILEO Receivers in Space Environment"
+    ]
+  }
 }

@@ -285,6 +285,9 @@ ABORT while idle                                   ACK, nothing else
 Two responses ready in one cycle                   RESULT first, then the other
 ``m_axis_tready`` low while a response waits       ``s_axis_tready`` low until it is taken
 Front-end reset while capture is armed             RESULT with capture error set
+CODE_LOAD, CONFIG or START during a RESULT         refused BUSY until its last beat is taken
+ABORT ending in the acquisition's last cycle       the RESULT, not marked aborted, then ACK
+START while ``fe_rst_n`` is low                    RESULT with capture error set
 =================================================  ==========================================
 
 A CODE_LOAD clears its slot's valid flag when its header transfers, if it is
@@ -294,7 +297,8 @@ the arming of the next capture, or an abort during capture. Responses leave in
 the order in which they become ready.
 
 ``s_axis_tready`` is high whenever the block is out of reset, except while a
-response is ready and not yet taken. A request beat may therefore wait on
+response is ready and not yet taken, which includes every cycle in which
+``m_axis_tvalid`` is high. A request beat may therefore wait on
 ``m_axis_tready``, and a host that never takes responses stalls its own
 requests.
 

@@ -105,6 +105,8 @@ FIFO read pointer (Gray)          core to fe   two-flop synchronizer
 FIFO data words                   fe to core   qualified by the synchronized pointer
 capture arm level                 core to fe   two-flop synchronizer
 arm acknowledgement               fe to core   two-flop synchronizer
+sample overflow flag              fe to core   two-flop synchronizer
+FIFO write side out of reset      fe to core   two-flop synchronizer
 raw ``rst_n``, ``fe_rst_n``       both         asynchronous clear of the FIFO resets
 ================================  ===========  =====================================
 
@@ -376,14 +378,14 @@ beside the macro and used one cycle later.
 The ports have the budgets below, counted from the mean clock arrival at the
 port registers, so every port is registered next to its pin.
 
-=========================  =====  =========================================
-Ports                      Mode   Outside delay
-=========================  =====  =========================================
-``s_axis_*``, ``m_axis_*``  func   425 ps input and output, minimum 0
-``fe_data``, ``fe_valid``   func   6.1 ns input, minimum 0
-``scan_*``, ``test_mode``   func   30% of the clock's period
-all data ports             shift  3.0 ns input and output
-=========================  =====  =========================================
+============================  =====  =========================================
+Ports                         Mode   Outside delay
+============================  =====  =========================================
+``s_axis_*``, ``m_axis_*``    func   425 ps input and output, minimum 0
+``fe_data``, ``fe_valid``     func   6.1 ns input, minimum 0
+``scan_*``, ``test_mode``     func   30% of the clock's period
+all data ports                shift  3.0 ns input and output
+============================  =====  =========================================
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
 

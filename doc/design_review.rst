@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+=============================
+Siskin-ACQ plan review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a failing case, and the plan was corrected before the RTL was
+written. The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A causal 16-tap sideband filter delays every output by 1.9 chips, so
+       the correlator's nine delays miss the true peak and all 27 powers are
+       noise.
+     - serious
+     - Filters are centred and their taps wrap around the snapshot. Output
+       *m* is centred on raw sample 4\ *m*, and the correlator centres on
+       four times the coarse delay.
+     - bench run ``test=detect``: refined delay against the injected delay,
+       including delays near both ends of the code period
+   * - R2
+     - Throughput and latency taken from the design's own counters pass when
+       a counter starts one register late.
+     - serious
+     - Phase lengths are exact formulas. bin_lane_cycles comes from two
+       acquisitions that differ only in bin count, and corr_latency_cycles
+       from the observed result cycle. An assertion in ``acq_corr`` checks
+       the 13-cycle bound.
+     - bench run ``test=workload`` (FIGURE lines from port timing, result
+       counters compared with them)
+   * - R3
+     - A core reset pulse shorter than one ``fe_clk`` period resets the read
+       pointer but not the write pointer, and stale bytes start the next
+       snapshot.
+     - serious
+     - Each side's FIFO reset synchronizer is cleared asynchronously by both
+       raw resets and released on its own clock.
+     - bench run ``test=reset``: short core reset in mid-capture, then a full
+       capture checked against the model
+   * - R4
+     - Bytes that arrive after the 8,192nd byte stay in the FIFO and start
+       the next snapshot.
+     - serious
+     - The front end returns its synchronized arm level. The core discards
+       bytes until it is low and the FIFO is empty, and a start waits for
+       that.
+     - bench run ``test=overrun``: bytes on every ``fe_clk`` cycle past the
+       end of a capture and through an abort, then a second capture checked
+       against the model
+   * - R5
+     - After a core reset, or after a code load cut short, a start searches
+       random or mixed code memory.
+     - serious
+     - A load clears its slot's valid flag at the header and sets it only
+       after exactly 64 beats. A start on an invalid slot is refused with its
+       own error kind and leaves capture unarmed.
+     - bench run ``test=errors``: start after reset, short and long code
+       loads, then a valid start
+   * - R6
+     - Unit clock gates close during reset, so flip-flops behind them keep
+       unknown values.
+     - serious
+     - Each unit's registered reset is ORed into its clock gate's enable.
+     - four-state simulation with no control output unknown after reset;
+       gate-level bench from all ones and three random starts
+   * - R7
+     - Hold repair at the 2,467 macro input pins adds 5,000 to 12,000 cells
+       that the cell plan left out.
+     - serious
+     - Hold and tree buffers are counted in the core size, LANES is set from
+       the synthesis count, and the macro clock pins join the register tree
+       after clock tree synthesis.
+     - first routed run, which records hold buffers and the final instance
+       count in the run records
+   * - R8
+     - The kit's fakeram model ORs writes and drives X after a cycle without
+       an enabled read, so a read register that loads every cycle passes X.
+     - minor
+     - Wrappers instantiate the macro, read registers load only after an
+       enabled read, and simulation uses an overwriting model.
+     - every bench run on RTL and on the netlists
+   * - R9
+     - 27 correlators with powers and a 27-way maximum need about 12,000
+       cells, not 8,000.
+     - minor
+     - The correlator is planned at 12,000 cells and the FFT engine at
+       22,000.
+     - first synthesis, cells per unit in the run records
+   * - R10
+     - The plan said the macros take three quarters of the area. They take
+       35% of the core and 71% of the placed area.
+     - minor
+     - Text corrected.
+     - none needed
