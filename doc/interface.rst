@@ -245,13 +245,13 @@ T\ :sub:`B` = 12 x T\ :sub:`S` + 16 the length of one bin. CORRELATE begins
 right after SEARCH, in cycle *c*\ :sub:`0`. The correlator reads snapshot word
 *w* (0 to 255) at the memory in cycle *c*\ :sub:`0` + 17 + 4\ *w*, so the last
 snapshot read is in cycle *c*\ :sub:`0` + 1,037. The RESULT header is offered
-on ``m_axis`` exactly 12 cycles after that read, when the output is free. This
+on ``m_axis`` exactly 13 cycles after that read, when the output is free. This
 latency is the correlator latency, and the limit on it is 13 cycles.
 
 The result's cycle counters hold FILTER to the end of FORWARD (preparation),
 SEARCH, and CORRELATE up to the RESULT header (correlation), so
 preparation = T\ :sub:`F` + T\ :sub:`R` + 18 x T\ :sub:`S`, search =
-N x T\ :sub:`B` and correlation = 1,049.
+N x T\ :sub:`B` and correlation = 1,050.
 
 4.2 Detection and results
 -------------------------

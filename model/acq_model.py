@@ -465,7 +465,7 @@ def cycle_counters(bin_count, lanes=PKG.lanes):
     stage = POINTS // lanes + 32
     preparation = (4096 + 32) + (512 + 32) + 18 * stage
     search = bin_count * (12 * stage + 16)
-    correlation = 17 + 4 * 255 + 12
+    correlation = 17 + 4 * 255 + 13
     return preparation, search, correlation
 
 

@@ -22,7 +22,7 @@ package acq_pkg;
   localparam int T_BIN        = 12 * T_STAGE + 16;
   localparam int CORR_FIRST_READ = 16;      // request cycle of word 0 after start
   localparam int CORR_READ_STEP  = 4;
-  localparam int CORR_RESULT     = 11;      // result_valid after the last macro read
+  localparam int CORR_RESULT     = 12;      // result_valid after the last macro read
 
   // ------------------------------------------------------------------------
   // Transform scaling

@@ -213,7 +213,7 @@ def test_packets():
     assert model.Config.from_header(config.header(0)) == config
     chips = signal.random_code(9)
     assert np.array_equal(model.chips_from_beats(model.code_load_beats(chips)), chips)
-    assert model.cycle_counters(41) == (23680, 41 * 12688, 1049)
+    assert model.cycle_counters(41) == (23680, 41 * 12688, 1050)
 
 
 # ============================================================================
