@@ -166,7 +166,7 @@ module acq_replica
 
   always_ff @(posedge gated_clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (stop || !writing || word[0] != 1'(b)) begin
+      if (stop || !writing || (^word) != 1'(b)) begin
         write_q[b]   <= 1'b0;
         address_q[b] <= '0;
         chips_q[b]   <= '0;

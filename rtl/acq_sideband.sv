@@ -201,7 +201,7 @@ module acq_sideband
 
   always_ff @(posedge gated_clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (stop || !word_ready || point_count[3] != 1'(b)) begin
+      if (stop || !word_ready || (^point_count[11:3]) != 1'(b)) begin
         write_q[b]   <= 1'b0;
         address_q[b] <= '0;
         upper_q[b]   <= '0;
