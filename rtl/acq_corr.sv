@@ -32,10 +32,11 @@ module acq_corr
   localparam int CHUNKS       = RAW_SAMPLES / 16;
   localparam int LAST_REQUEST = CORR_FIRST_READ + CORR_READ_STEP * (WORDS - 1);
   localparam int FIRST_DATA   = CORR_FIRST_READ + 3;
-  localparam int FIRST_SUM    = FIRST_DATA + 1;
+  localparam int FIRST_TERM   = FIRST_DATA + 1;
+  localparam int FIRST_SUM    = FIRST_TERM + 1;
   localparam int LAST_SUM     = FIRST_SUM + CHUNKS - 1;
-  localparam int FIRST_PHASE  = FIRST_SUM - 1;
-  localparam int FIRST_CHIPS  = FIRST_SUM - 2;
+  localparam int FIRST_PHASE  = FIRST_TERM - 1;
+  localparam int FIRST_CHIPS  = FIRST_TERM - 2;
   localparam int RESULT_CYCLE = LAST_REQUEST + 1 + CORR_RESULT;
   localparam int LAST_CYCLE   = RESULT_CYCLE;
 
@@ -43,7 +44,7 @@ module acq_corr
 
   // batch A squared after the last chunk, batch B one cycle later
   localparam int POWER_B      = LAST_SUM + 2;
-  localparam int FINAL_MAX    = LAST_SUM + 4;
+  localparam int FINAL_MAX    = RESULT_CYCLE - 1;
 
   // replica phase in 1/4096 chip: sample m sits at m x 1023
   localparam logic [23:0] PHASE_WRAP = 24'(RAW_SAMPLES * (CODE_CHIPS / 4));
@@ -342,26 +343,35 @@ module acq_corr
 
   logic [3:0]         term_re [3][16];
   logic [3:0]         term_im [3][16];
+  logic [23:0]        term_replica [3][2];
   logic signed [17:0] sum_re [27];
   logic signed [17:0] sum_im [27];
-  logic               sum_clear;
-  logic               sum_move;
+  logic               term_flush;
 
   always_ff @(posedge gated_clk) begin
     if (stop) begin
-      sum_clear <= 1'b0;
-      sum_move  <= 1'b0;
+      term_flush <= 1'b0;
     end else begin
-      sum_clear <= active && cycle == 11'(FIRST_SUM - 2);
-      sum_move  <= active && cycle == 11'(LAST_SUM);
+      term_flush <= active && cycle == 11'(LAST_SUM - 1);
     end
   end
 
-  always_comb begin
+  // Rotated terms, one cycle ahead of the adder trees. Each part has a copy
+  // of the replica window to keep its fan-out low. All are cleared after the
+  // last chunk, so that the trees add nothing while batch B moves.
+  always_ff @(posedge gated_clk) begin
     for (int o = 0; o < 3; o++) begin
       for (int i = 0; i < 16; i++) begin
-        term_re[o][i] = term_code(sample_word[4 * i +: 4], swap[o][i], negate_re[o][i], opposed[o][i]);
-        term_im[o][i] = term_code(sample_word[4 * i +: 4], ~swap[o][i], negate_im[o][i], ~opposed[o][i]);
+        if (term_flush) begin
+          term_re[o][i] <= '0;
+          term_im[o][i] <= '0;
+        end else begin
+          term_re[o][i] <= term_code(sample_word[4 * i +: 4], swap[o][i], negate_re[o][i], opposed[o][i]);
+          term_im[o][i] <= term_code(sample_word[4 * i +: 4], ~swap[o][i], negate_im[o][i], ~opposed[o][i]);
+        end
+      end
+      for (int part = 0; part < 2; part++) begin
+        term_replica[o][part] <= term_flush ? 24'd0 : replica_window;
       end
     end
   end
@@ -371,162 +381,206 @@ module acq_corr
       localparam int J = 9 * o + d;
       logic signed [17:0] next_re;
       logic signed [17:0] next_im;
+      logic [1:0]         sum_first;
+      logic [1:0]         sum_move;
 
+      // each part has its own copy of the controls to keep their fan-out low
+      always_ff @(posedge gated_clk) begin
+        if (stop) begin
+          sum_first <= '0;
+        end else begin
+          sum_first <= {2{active && cycle == 11'(FIRST_SUM - 1)}};
+        end
+      end
+
+      if (J < 13) begin : g_move
+        always_ff @(posedge gated_clk) begin
+          if (stop) begin
+            sum_move <= '0;
+          end else begin
+            sum_move <= {2{active && cycle == 11'(LAST_SUM)}};
+          end
+        end
+      end else begin : g_stay
+        assign sum_move = '0;
+      end
+
+      // The start value and batch B, which moves into batch A after the last
+      // chunk to share the squarers, enter on the accumulator row. That row is
+      // early, so the sum register needs no multiplexer of its own.
       always_comb begin
-        next_re = sum_re[J];
-        next_im = sum_im[J];
+        if (sum_first[0]) begin
+          next_re = SUM_START;
+        end else if (sum_move[0]) begin
+          next_re = sum_re[(J + 14) % 27];
+        end else begin
+          next_re = sum_re[J];
+        end
+        if (sum_first[1]) begin
+          next_im = SUM_START;
+        end else if (sum_move[1]) begin
+          next_im = sum_im[(J + 14) % 27];
+        end else begin
+          next_im = sum_im[J];
+        end
         for (int i = 0; i < 16; i++) begin
-          next_re = next_re + 18'(term_re[o][i] ^ {4{replica_window[i + 8 - d]}});
-          next_im = next_im + 18'(term_im[o][i] ^ {4{replica_window[i + 8 - d]}});
+          next_re = next_re + 18'(term_re[o][i] ^ {4{term_replica[o][0][i + 8 - d]}});
+          next_im = next_im + 18'(term_im[o][i] ^ {4{term_replica[o][1][i + 8 - d]}});
         end
       end
 
       // The sums run freely outside the chunks, where their value is not used.
-      // Batch B moves into batch A after the last chunk to share the squarers.
       always_ff @(posedge gated_clk) begin
-        if (sum_clear) begin
-          sum_re[J] <= SUM_START;
-          sum_im[J] <= SUM_START;
-        end else if (sum_move && J < 13) begin
-          sum_re[J] <= sum_re[(J + 14) % 27];
-          sum_im[J] <= sum_im[(J + 14) % 27];
-        end else begin
-          sum_re[J] <= next_re;
-          sum_im[J] <= next_im;
-        end
+        sum_re[J] <= next_re;
+        sum_im[J] <= next_im;
       end
     end
   end
 
   // ==========================================================================
-  // Powers and maximum
+  // Powers
   // ==========================================================================
-  // Fourteen squarers take batch A (0 to 13), then batch B (14 to 26).
-  // Powers are kept as a quarter, because every sum is even.
-  logic [33:0] quarter_power [14];
+  // Fourteen squarer pairs take batch A (0 to 13), then batch B (14 to 26),
+  // in two stages: the squares, then their sum and the first comparison.
+  // Powers are kept as a quarter, because every sum is even. A sum stays
+  // within 9 x 16,384 / 2 = 73,728, so each square fits 33 bits. Bit 1 of a
+  // square is always zero and is not stored.
+  logic [31:0] square_re [14];
+  logic [31:0] square_im [14];
   logic        batch_b;
 
   always_ff @(posedge gated_clk) begin
     for (int u = 0; u < 14; u++) begin
-      quarter_power[u] <= 34'(sum_re[u] * sum_re[u]) + 34'(sum_im[u] * sum_im[u]);
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [32:0] real_square;
+      logic [32:0] imag_square;
+      /* verilator lint_on UNUSEDSIGNAL */
+      real_square  = 33'(sum_re[u] * sum_re[u]);
+      imag_square  = 33'(sum_im[u] * sum_im[u]);
+      square_re[u] <= {real_square[32:2], real_square[0]};
+      square_im[u] <= {imag_square[32:2], imag_square[0]};
     end
     batch_b <= (cycle == 11'(POWER_B));
   end
 
-  // 14 to 4, shared by both batches
+  function automatic logic [33:0] square_of(input logic [31:0] stored);
+    return {1'b0, stored[31:1], 1'b0, stored[0]};
+  endfunction
+
+  // index 9 (o + 1) + d to offset code and delay
+  function automatic logic [5:0] place(input logic [4:0] index);
+    if (index >= 5'd18) begin
+      return {2'd1, 4'(index - 5'd18)};
+    end else if (index >= 5'd9) begin
+      return {2'd0, 4'(index - 5'd9)};
+    end
+    return {2'd3, 4'(index)};
+  endfunction
+
+  // refined delay of each delay index, ready before the comparisons
+  logic [13:0] delay_choice [9];
+
+  always_comb begin
+    for (int d = 0; d < 9; d++) begin
+      delay_choice[d] = delay_base + 14'(d);
+    end
+  end
+
+  // pairs of squarers, 14 to 7
   logic [33:0] level_value [7];
-  logic [3:0]  level_unit [7];
-  logic [33:0] group_value [4];
-  logic [3:0]  group_unit [4];
+  logic [1:0]  level_offset [7];
+  logic [13:0] level_delay [7];
 
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     for (int p = 0; p < 7; p++) begin
+      logic [33:0] lower;
       logic [33:0] upper;
-      upper = (batch_b && p == 6) ? 34'd0 : quarter_power[2 * p + 1];
-      if (upper > quarter_power[2 * p]) begin
-        level_value[p] = upper;
-        level_unit[p]  = 4'(2 * p + 1);
-      end else begin
-        level_value[p] = quarter_power[2 * p];
-        level_unit[p]  = 4'(2 * p);
+      logic [4:0]  index;
+      logic [1:0]  offset;
+      logic [3:0]  delay;
+      lower = square_of(square_re[2 * p]) + square_of(square_im[2 * p]);
+      upper = square_of(square_re[2 * p + 1]) + square_of(square_im[2 * p + 1]);
+      if (batch_b && p == 6) begin
+        upper = '0;
       end
-    end
-    for (int p = 0; p < 3; p++) begin
-      if (level_value[2 * p + 1] > level_value[2 * p]) begin
-        group_value[p] = level_value[2 * p + 1];
-        group_unit[p]  = level_unit[2 * p + 1];
+      index = batch_b ? 5'(2 * p + 14) : 5'(2 * p);
+      if (upper > lower) begin
+        level_value[p] <= upper;
+        index = index + 5'd1;
       end else begin
-        group_value[p] = level_value[2 * p];
-        group_unit[p]  = level_unit[2 * p];
+        level_value[p] <= lower;
       end
+      {offset, delay} = place(index);
+      level_offset[p] <= offset;
+      level_delay[p]  <= delay_choice[delay];
     end
-    group_value[3] = level_value[6];
-    group_unit[3]  = level_unit[6];
   end
 
-  logic [33:0] candidate_value [4];
-  logic [3:0]  candidate_unit [4];
-
-  always_ff @(posedge gated_clk) begin
-    candidate_value <= group_value;
-    candidate_unit  <= group_unit;
-  end
-
-  // 4 to 1 for batch A
+  // ==========================================================================
+  // Maximum
+  // ==========================================================================
+  // Every pair of the seven entries is compared once, and the same results
+  // pick the best of batch A and, a cycle later, the winner of batch B. An
+  // entry wins a tie only against later ones, and batch A against batch B.
+  logic        greater [7][7];
+  logic        level_win [7];
+  logic        above_best [7];
+  logic        best_win;
   logic [33:0] best_value;
-  logic [3:0]  best_unit;
-
-  always_ff @(posedge gated_clk) begin
-    logic [33:0] low_value;
-    logic [3:0]  low_unit;
-    logic [33:0] high_value;
-    logic [3:0]  high_unit;
-    if (candidate_value[1] > candidate_value[0]) begin
-      low_value = candidate_value[1];
-      low_unit  = candidate_unit[1];
-    end else begin
-      low_value = candidate_value[0];
-      low_unit  = candidate_unit[0];
-    end
-    if (candidate_value[3] > candidate_value[2]) begin
-      high_value = candidate_value[3];
-      high_unit  = candidate_unit[3];
-    end else begin
-      high_value = candidate_value[2];
-      high_unit  = candidate_unit[2];
-    end
-    if (high_value > low_value) begin
-      best_value <= high_value;
-      best_unit  <= high_unit;
-    end else begin
-      best_value <= low_value;
-      best_unit  <= low_unit;
-    end
-  end
-
-  // Final choice among the best of A and the four of B, compared all at once.
-  // Entries are in index order, so an entry wins a tie only against later ones.
-  logic [33:0] final_value [5];
-  logic [4:0]  final_index [5];
-  logic [4:0]  final_win;
-  logic [33:0] win_value;
-  logic [4:0]  win_index;
-  logic [1:0]  win_offset;
-  logic [3:0]  win_delay;
+  logic [1:0]  best_offset;
+  logic [13:0] best_delay;
 
   always_comb begin
-    final_value[0] = best_value;
-    final_index[0] = {1'b0, best_unit};
-    for (int c = 0; c < 4; c++) begin
-      final_value[c + 1] = candidate_value[c];
-      final_index[c + 1] = 5'(candidate_unit[c]) + 5'd14;
-    end
-    for (int c = 0; c < 5; c++) begin
-      final_win[c] = 1'b1;
-      for (int l = 0; l < 5; l++) begin
-        if (l < c && !(final_value[c] > final_value[l])) begin
-          final_win[c] = 1'b0;
-        end
-        if (l > c && final_value[l] > final_value[c]) begin
-          final_win[c] = 1'b0;
-        end
+    for (int c = 0; c < 7; c++) begin
+      for (int l = 0; l < 7; l++) begin
+        greater[c][l] = (l < c) && level_value[c] > level_value[l];
       end
     end
-    win_value = '0;
-    win_index = '0;
-    for (int c = 0; c < 5; c++) begin
-      win_value = win_value | (final_win[c] ? final_value[c] : 34'd0);
-      win_index = win_index | (final_win[c] ? final_index[c] : 5'd0);
+    best_win = 1'b1;
+    for (int c = 0; c < 7; c++) begin
+      level_win[c] = 1'b1;
+      for (int l = 0; l < 7; l++) begin
+        if (l < c && !greater[c][l]) begin
+          level_win[c] = 1'b0;
+        end
+        if (l > c && greater[l][c]) begin
+          level_win[c] = 1'b0;
+        end
+      end
+      above_best[c] = level_value[c] > best_value;
+      if (above_best[c]) begin
+        best_win = 1'b0;
+      end
     end
-    if (win_index >= 5'd18) begin
-      win_offset = 2'd1;
-      win_delay  = 4'(win_index - 5'd18);
-    end else if (win_index >= 5'd9) begin
-      win_offset = 2'd0;
-      win_delay  = 4'(win_index - 5'd9);
-    end else begin
-      win_offset = 2'd3;
-      win_delay  = 4'(win_index);
+  end
+
+  // best of batch A
+  always_ff @(posedge gated_clk) begin
+    logic [33:0] value;
+    logic [15:0] place_code;
+    value      = '0;
+    place_code = '0;
+    for (int c = 0; c < 7; c++) begin
+      value      = value | (level_win[c] ? level_value[c] : 34'd0);
+      place_code = place_code | (level_win[c] ? {level_offset[c], level_delay[c]} : 16'd0);
+    end
+    best_value <= value;
+    {best_offset, best_delay} <= place_code;
+  end
+
+  // best of A against the winner of B
+  logic [33:0] win_value;
+  logic [1:0]  win_offset;
+  logic [13:0] win_delay;
+
+  always_comb begin
+    win_value = best_win ? best_value : 34'd0;
+    {win_offset, win_delay} = best_win ? {best_offset, best_delay} : 16'd0;
+    for (int c = 0; c < 7; c++) begin
+      if (level_win[c] && above_best[c]) begin
+        win_value = win_value | level_value[c];
+        {win_offset, win_delay} = {win_offset, win_delay} | {level_offset[c], level_delay[c]};
+      end
     end
   end
 
@@ -539,7 +593,7 @@ module acq_corr
 
     if (active && cycle == 11'(FINAL_MAX)) begin
       power          <= {4'd0, win_value, 2'b00};
-      refined_delay  <= delay_base + 14'(win_delay);
+      refined_delay  <= win_delay;
       doppler_offset <= win_offset;
     end
   end
@@ -548,15 +602,17 @@ module acq_corr
   // Assertions
   // ==========================================================================
   // The wrapper registers each request once, so the macro reads the last word
-  // one cycle after the request and 13 cycles before the check below. The
-  // unit leaves active only after its result or an abort.
+  // one cycle after the request. The result must follow that read within 12
+  // cycles, because the sequencer adds one before the RESULT header and the
+  // header may leave at most 13 cycles after the read. The unit leaves active
+  // only after its result or an abort.
   logic last_request;
 
   assign last_request = snap_req_en && snap_req_addr == 8'(WORDS - 1);
 
   /* verilator lint_off TICKCOUNT */
   assert property (@(posedge clk) disable iff (reset)
-                   $past(last_request, 14) |-> result_valid || !active);
+                   $past(last_request, 13) |-> result_valid || !active);
   /* verilator lint_on TICKCOUNT */
 
 endmodule
