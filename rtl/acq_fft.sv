@@ -172,9 +172,9 @@ module acq_fft
   // Stage cycle 0 of the first stage follows the start cycle. A bin is one
   // lead cycle, twelve stages and a tail of 15 cycles, and the next bin's
   // lead cycle counts as tail cycle 15. The last peak value of a bin leaves
-  // in stage cycle 1036 of its last stage.
+  // in stage cycle 1040 of its last stage.
   localparam int TAIL_CYCLES   = T_BIN - 12 * T_STAGE;
-  localparam int BIN_END_CYCLE = 1040;
+  localparam int BIN_END_CYCLE = 1044;
   localparam int FORWARD_LAST  = T_TRANSFORM - 2 - 5 * T_STAGE;
 
   typedef enum logic [1:0] {
@@ -342,34 +342,60 @@ module acq_fft
   //   8g+4h, 8g+4h+1   point reads of half h (wide strides)
   //   8g+1, 8g+5       point reads of words 0-1 and 2-3 (strides 4 and 1)
   //   8g+1, 8g+5       replica reads for butterflies 0-3 and 4-7
-  //   8g+6, 8g+7       power reads of a read-add-write stage
+  //   8g+10, 8g+11     power reads of a read-add-write stage
   //   8g+6+t           lane selection
-  //   8g+8+t           twiddle exponent
-  //   8g+9+t           butterfly sums and twiddle table
-  //   8g+11+t          result words, outputs 0 and 1 of the power sums
-  //   8g+12+t          outputs 2 and 3, peak stream
-  //   8g+18, 8g+19     first and second writes
+  //   8g+7+t           replica products, twiddle exponent
+  //   8g+8+t           replica sums, twiddle fold
+  //   8g+9+t           butterfly first level, twiddle table
+  //   8g+10+t          butterfly sums, twiddle sign
+  //   8g+11+t          twiddle products, squares
+  //   8g+12+t          product sums, power sums
+  //   8g+13+t          shift and clamp
+  //   8g+14+t          lane order
+  //   8g+15+t          result words, outputs 0 and 1 of the power sums
+  //   8g+16+t          outputs 2 and 3, peak stream
+  //   8g+22, 8g+23     first and second writes
   // Point banks then see requests in stage cycles 1, 2, 5 and 6 modulo 8
-  // for reads and 3 and 4 for writes, and the power bank reads in 7 and 0.
+  // for reads and 7 and 0 for writes, and the power bank reads in 3 and 4.
   logic [1:0]  early_time;
-  logic [9:0]  lane_cycle;
-  logic [9:0]  sum_cycle;
-  logic [10:0] result_cycle;
-  logic [10:0] skew_cycle;
-  logic [10:0] write_cycle;
-  logic [10:0] power_first_cycle;
-  logic [10:0] power_second_cycle;
+  logic [9:0]  twiddle_cycle;
 
-  assign early_time         = cycle[1:0] - 2'd1;
-  assign lane_cycle         = cycle[9:0] - 10'd6;
-  assign power_first_cycle  = cycle - 11'd6;
-  assign power_second_cycle = cycle - 11'd7;
-  assign sum_cycle          = cycle[9:0] - 10'd8;
-  assign result_cycle       = cycle - 11'd11;
-  assign skew_cycle         = cycle - 11'd12;
-  assign write_cycle        = cycle - 11'd18;
+  assign early_time    = cycle[1:0] - 2'd1;
+  assign twiddle_cycle = cycle[9:0] - 10'd7;
 
-  // negative offsets wrap above 1023, so bit 10 marks cycles outside
+  // Later steps take their stage cycle from a register loaded one cycle
+  // ahead, which keeps the offset subtraction off their paths. Negative
+  // offsets wrap above 1023, so bit 10 marks cycles outside.
+  logic [9:0]  lane_ahead;
+  logic [10:0] power_ahead;
+  logic [6:0]  order_ahead;
+  logic [10:0] result_ahead;
+  logic [10:0] write_ahead;
+
+  assign lane_ahead   = cycle[9:0] - 10'd5;
+  assign power_ahead  = cycle - 11'd9;
+  assign order_ahead  = 7'((cycle[9:0] - 10'd13) >> 3);
+  assign result_ahead = cycle - 11'd14;
+  assign write_ahead  = cycle - 11'd21;
+
+  logic [9:0] lane_cycle;
+  logic [6:0] power_group;
+  logic [6:0] order_group;
+  logic [9:0] result_cycle;
+  logic [9:0] skew_cycle;
+  logic [6:0] write_group;
+
+  always_ff @(posedge gated_clk) begin
+    lane_cycle   <= lane_ahead;
+    power_group  <= power_ahead[9:3];
+    order_group  <= order_ahead;
+    result_cycle <= result_ahead[9:0];
+    skew_cycle   <= result_cycle;
+    write_group  <= write_ahead[9:3];
+  end
+
+  // The step registers have no reset. The flags that start an action are
+  // therefore registered with the running state, and an abort clears them.
   logic in_groups;
   logic read_first;
   logic read_second;
@@ -378,6 +404,28 @@ module acq_fft
   logic replica_read;
   logic power_read_first;
   logic power_read_second;
+  logic result_valid;
+  logic skew_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (!unit_rst_n || abort) begin
+      write_first       <= 1'b0;
+      write_second      <= 1'b0;
+      power_read_first  <= 1'b0;
+      power_read_second <= 1'b0;
+      result_valid      <= 1'b0;
+      skew_valid        <= 1'b0;
+    end else begin
+      write_first       <= running && !write_ahead[10] && write_ahead[2:0] == 3'd0;
+      write_second      <= running && !write_ahead[10] && write_ahead[2:0] == 3'd1;
+      power_read_first  <= running && !power_ahead[10] && power_ahead[2:0] == 3'd0
+                        && settings.power_add;
+      power_read_second <= running && !power_ahead[10] && power_ahead[2:0] == 3'd1
+                        && settings.power_add;
+      result_valid      <= running && !result_ahead[10];
+      skew_valid        <= result_valid;
+    end
+  end
 
   // Wide strides read the first and second words of half h in cycles 4h
   // and 4h + 1. Strides 4 and 1 read both halves of words 0 and 1 in cycle
@@ -389,22 +437,14 @@ module acq_fft
   assign read_second       = in_groups && cycle[1:0] == 2'd1;
   assign read_half_second  = settings.stride_wide ? cycle[1:0] == 2'd1 : cycle[2];
   assign replica_read      = in_groups && cycle[1:0] == 2'd1 && settings.premultiply;
-  assign write_first       = running && !write_cycle[10] && write_cycle[2:0] == 3'd0;
-  assign write_second      = running && !write_cycle[10] && write_cycle[2:0] == 3'd1;
-  assign power_read_first  = running && !power_first_cycle[10] && power_first_cycle[2:0] == 3'd0
-                          && settings.power_add;
-  assign power_read_second = running && !power_second_cycle[10] && power_second_cycle[2:0] == 3'd0
-                          && settings.power_add;
 
   logic [6:0]       read_group;
-  logic [6:0]       write_group;
   logic [1:0][7:0]  read_address;
   logic [1:0][7:0]  write_address;
   logic [7:0]       replica_read_low;
   logic [7:0]       replica_read_word;
 
   assign read_group        = cycle[9:3];
-  assign write_group       = write_cycle[9:3];
   assign read_address      = bank_address(read_group, settings.insert, read_half_second);
   assign write_address     = bank_address(write_group, settings.insert, write_second);
   assign replica_read_low  = 8'(replica_bin(read_group, {cycle[2], 2'b00}, settings.delta));
@@ -484,8 +524,8 @@ module acq_fft
       // delay power array
       power_req_en   <= power_read_first || power_read_second || (point_write && settings.dest_power);
       power_req_we   <= point_write && settings.dest_power;
-      power_req_addr <= power_read_first ? {power_first_cycle[9:3], 1'b0}
-                      : power_read_second ? {power_second_cycle[9:3], 1'b1}
+      power_req_addr <= power_read_first ? {power_group, 1'b0}
+                      : power_read_second ? {power_group, 1'b1}
                       : (point_write && settings.dest_power) ? {write_group, write_second} : 8'd0;
 
       // write data selects
@@ -518,29 +558,33 @@ module acq_fft
   assign lane_replica_top = 4'(replica_bin(lane_group, lane_index, settings.delta) >> 8);
 
   // twiddle exponent from the natural index of the butterfly's first point
-  logic [6:0]  sum_group;
-  logic [2:0]  sum_time;
-  logic [2:0]  sum_index;
-  logic [11:0] sum_position;
+  logic [6:0]  twiddle_group;
+  logic [2:0]  twiddle_time;
+  logic [2:0]  twiddle_index;
+  logic [11:0] twiddle_position;
   logic [11:0] natural_index;
   logic [9:0]  exponent;
 
-  assign sum_group = sum_cycle[9:3];
-  assign sum_time  = sum_cycle[2:0];
-  assign sum_index = settings.stride_one ? {sum_time[2], sum_time[1] ^ (^sum_group), sum_time[0]} : sum_time;
+  assign twiddle_group = twiddle_cycle[9:3];
+  assign twiddle_time  = twiddle_cycle[2:0];
+  assign twiddle_index = settings.stride_one ? {twiddle_time[2], twiddle_time[1] ^ (^twiddle_group), twiddle_time[0]}
+                       : twiddle_time;
 
   always_comb begin
     if (settings.stride_wide) begin
-      sum_position = {group_base(sum_group, settings.insert), sum_index};
+      twiddle_position = {group_base(twiddle_group, settings.insert), twiddle_index};
     end else if (settings.stride_four) begin
-      sum_position = {sum_group, sum_index[2], 2'b00, sum_index[1:0]};
+      twiddle_position = {twiddle_group, twiddle_index[2], 2'b00, twiddle_index[1:0]};
     end else begin
-      sum_position = {sum_group, sum_index, 2'b00};
+      twiddle_position = {twiddle_group, twiddle_index, 2'b00};
     end
   end
 
-  assign natural_index = settings.forward ? sum_position : reverse_digits(sum_position);
-  assign exponent      = 10'(natural_index << (2 * settings.step));
+  assign natural_index = settings.forward ? twiddle_position : reverse_digits(twiddle_position);
+
+  always_ff @(posedge gated_clk) begin
+    exponent <= 10'(natural_index << (2 * settings.step));
+  end
 
   logic       load_first;
   logic       load_second;
@@ -549,8 +593,7 @@ module acq_fft
   logic       aux_load_replica;
   logic       aux_load_power;
   logic       power_high_load;
-  logic       result_valid;
-  logic       skew_valid;
+  logic       order_parity;
   logic       result_parity;
 
   // Loads past the last group only refill slots that are no longer read.
@@ -559,10 +602,9 @@ module acq_fft
   assign first_high       = settings.stride_wide && !cycle[2];
   assign second_high      = !settings.stride_wide || !cycle[2];
   assign aux_load_replica = running && settings.premultiply && cycle[1:0] == 2'd1;
-  assign aux_load_power   = running && settings.power_add && cycle[2:0] == 3'd2;
-  assign power_high_load  = running && settings.power_add && cycle[2:0] == 3'd3;
-  assign result_valid     = running && !result_cycle[10];
-  assign skew_valid       = running && !skew_cycle[10];
+  assign aux_load_power   = running && settings.power_add && cycle[2:0] == 3'd6;
+  assign power_high_load  = running && settings.power_add && cycle[2:0] == 3'd7;
+  assign order_parity     = ^order_group;
   assign result_parity    = ^result_cycle[9:3];
 
   // ==========================================================================
@@ -670,9 +712,9 @@ module acq_fft
     .stride_wide         (settings.stride_wide),
     .stride_four         (settings.stride_four),
     .stride_one          (settings.stride_one),
+    .order_swap          (order_parity),
     .lane_valid          (result_valid),
     .lane_time           (result_cycle[2:0]),
-    .lane_swap           (result_parity),
     .skew_valid          (skew_valid),
     .skew_time           (skew_cycle[2:0]),
     .slot_flip           (settings.dest_replica && result_parity),

@@ -1,5 +1,5 @@
 // ============================================================================
-// acq_fft_butterfly.sv : radix-4 butterfly sums
+// acq_fft_butterfly.sv : radix-4 butterfly sums, two stages
 // ============================================================================
 
 module acq_fft_butterfly (
@@ -29,14 +29,16 @@ module acq_fft_butterfly (
   logic signed [16:0] odd_diff_re;
   logic signed [16:0] odd_diff_im;
 
-  assign even_sum_re  = x_re[0] + x_re[2];
-  assign even_sum_im  = x_im[0] + x_im[2];
-  assign even_diff_re = x_re[0] - x_re[2];
-  assign even_diff_im = x_im[0] - x_im[2];
-  assign odd_sum_re   = x_re[1] + x_re[3];
-  assign odd_sum_im   = x_im[1] + x_im[3];
-  assign odd_diff_re  = x_re[1] - x_re[3];
-  assign odd_diff_im  = x_im[1] - x_im[3];
+  always_ff @(posedge clk) begin
+    even_sum_re  <= x_re[0] + x_re[2];
+    even_sum_im  <= x_im[0] + x_im[2];
+    even_diff_re <= x_re[0] - x_re[2];
+    even_diff_im <= x_im[0] - x_im[2];
+    odd_sum_re   <= x_re[1] + x_re[3];
+    odd_sum_im   <= x_im[1] + x_im[3];
+    odd_diff_re  <= x_re[1] - x_re[3];
+    odd_diff_im  <= x_im[1] - x_im[3];
+  end
 
   // ==========================================================================
   // Second level

@@ -1,5 +1,5 @@
 // ============================================================================
-// acq_fft_cmul.sv : butterfly output times twiddle, two stages
+// acq_fft_cmul.sv : butterfly output times twiddle, three stages
 // ============================================================================
 
 module acq_fft_cmul (
@@ -25,25 +25,46 @@ module acq_fft_cmul (
   assign offset = shift_two ? 32'sd8192 : 32'sd4096;
 
   // ==========================================================================
-  // Product with rounding offset
+  // Partial products
+  // ==========================================================================
+  logic signed [31:0] re_re;
+  logic signed [31:0] im_im;
+  logic signed [31:0] re_im;
+  logic signed [31:0] im_re;
+
+  always_ff @(posedge clk) begin
+    re_re <= a_re * t_re;
+    im_im <= a_im * t_im;
+    re_im <= a_re * t_im;
+    im_re <= a_im * t_re;
+  end
+
+  // ==========================================================================
+  // Sums with rounding offset
   // ==========================================================================
   logic signed [31:0] product_re;
   logic signed [31:0] product_im;
 
   always_ff @(posedge clk) begin
-    product_re <= a_re * t_re - a_im * t_im + offset;
-    product_im <= a_re * t_im + a_im * t_re + offset;
+    product_re <= re_re - im_im + offset;
+    product_im <= re_im + im_re + offset;
   end
 
   // ==========================================================================
   // Shift and clamp
   // ==========================================================================
+  logic [31:0] scaled;
+
   acq_fft_scale u_scale (
     .value_re  (product_re),
     .value_im  (product_im),
     .shift_two (shift_two),
     .replica   (replica),
-    .result    (result)
+    .result    (scaled)
   );
+
+  always_ff @(posedge clk) begin
+    result <= scaled;
+  end
 
 endmodule

@@ -19,9 +19,9 @@ module acq_fft_output
   input  logic              stride_wide,
   input  logic              stride_four,
   input  logic              stride_one,
+  input  logic              order_swap,
   input  logic              lane_valid,
   input  logic [2:0]        lane_time,
-  input  logic              lane_swap,
   input  logic              skew_valid,
   input  logic [2:0]        skew_time,
   input  logic              slot_flip,
@@ -52,20 +52,17 @@ module acq_fft_output
   // ==========================================================================
   // Output 0 and lane results
   // ==========================================================================
-  // T(0) is exactly 4096, so output 0 is only shifted and clamped.
-  logic [35:0]        sum_zero_q;
+  // T(0) is exactly 4096, so output 0 is only shifted and clamped. It then
+  // waits for the products of outputs 1 to 3.
   logic signed [31:0] zero_value_re;
   logic signed [31:0] zero_value_im;
   logic signed [31:0] offset;
   logic [31:0]        scaled_zero;
-
-  always_ff @(posedge clk) begin
-    sum_zero_q <= sum_zero;
-  end
+  logic [2:0][31:0]   zero_delay;
 
   assign offset        = shift_two ? 32'sd8192 : 32'sd4096;
-  assign zero_value_re = (32'(signed'(sum_zero_q[17:0])) <<< TWIDDLE_BITS) + offset;
-  assign zero_value_im = (32'(signed'(sum_zero_q[35:18])) <<< TWIDDLE_BITS) + offset;
+  assign zero_value_re = (32'(signed'(sum_zero[17:0])) <<< TWIDDLE_BITS) + offset;
+  assign zero_value_im = (32'(signed'(sum_zero[35:18])) <<< TWIDDLE_BITS) + offset;
 
   acq_fft_scale u_scale_zero (
     .value_re  (zero_value_re),
@@ -75,6 +72,10 @@ module acq_fft_output
     .result    (scaled_zero)
   );
 
+  always_ff @(posedge clk) begin
+    zero_delay <= {zero_delay[1:0], scaled_zero};
+  end
+
   // Power lanes carry their clamp flag in bit 16.
   logic [3:0][31:0] result;
 
@@ -83,7 +84,7 @@ module acq_fft_output
       if (power_stage) begin
         result[k] = {15'd0, power_clamped[k], power[k]};
       end else if (k == 0) begin
-        result[k] = scaled_zero;
+        result[k] = zero_delay[2];
       end else begin
         result[k] = rotated[k];
       end
@@ -101,15 +102,20 @@ module acq_fft_output
   logic [7:0][31:0] first_bank1;
   logic [7:0][31:0] second_bank0;
   logic [7:0][31:0] second_bank1;
+  logic [3:0][31:0] ordered;
   logic [3:0][31:0] lane;
 
   always_comb begin
-    lane = result;
-    if (lane_swap && stride_wide && !power_stage) begin
-      lane = {result[2], result[3], result[0], result[1]};
-    end else if (lane_swap && stride_four) begin
-      lane = {result[1], result[0], result[3], result[2]};
+    ordered = result;
+    if (order_swap && stride_wide && !power_stage) begin
+      ordered = {result[2], result[3], result[0], result[1]};
+    end else if (order_swap && stride_four) begin
+      ordered = {result[1], result[0], result[3], result[2]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lane <= ordered;
   end
 
   // Outputs 2 and 3 reach the second-cycle words one cycle late.

@@ -1,5 +1,5 @@
 // ============================================================================
-// acq_fft_power.sv : delay power of the last inverse stage
+// acq_fft_power.sv : delay power of the last inverse stage, three stages
 // ============================================================================
 
 module acq_fft_power
@@ -36,20 +36,35 @@ module acq_fft_power
     logic signed [17:0] a_im;
     logic signed [15:0] part_re;
     logic signed [15:0] part_im;
-    logic               part_over;
-    logic [31:0]        square_sum;
-    logic [16:0]        square_top;
-    logic [15:0]        scaled;
-    logic               over;
 
     assign a_re    = sum[k][17:0];
     assign a_im    = sum[k][35:18];
     assign part_re = a_re[15:0];
     assign part_im = a_im[15:0];
-    assign part_over   = a_re > 18'(LARGEST_PART) || a_re < -18'(LARGEST_PART)
-                  || a_im > 18'(LARGEST_PART) || a_im < -18'(LARGEST_PART);
 
-    assign square_sum = 32'(part_re * part_re) + 32'(part_im * part_im);
+    // ------------------------------------------------------------------------
+    // Squares
+    // ------------------------------------------------------------------------
+    logic [31:0] square_re;
+    logic [31:0] square_im;
+    logic        part_over;
+
+    always_ff @(posedge clk) begin
+      square_re <= 32'(part_re * part_re);
+      square_im <= 32'(part_im * part_im);
+      part_over <= a_re > 18'(LARGEST_PART) || a_re < -18'(LARGEST_PART)
+                || a_im > 18'(LARGEST_PART) || a_im < -18'(LARGEST_PART);
+    end
+
+    // ------------------------------------------------------------------------
+    // Sum and shift
+    // ------------------------------------------------------------------------
+    logic [31:0] square_sum;
+    logic [16:0] square_top;
+    logic [15:0] scaled;
+    logic        over;
+
+    assign square_sum = square_re + square_im;
     assign square_top = 17'(square_sum >> SHIFT_POWER);
 
     always_ff @(posedge clk) begin
@@ -57,8 +72,13 @@ module acq_fft_power
       over   <= part_over || square_top[16];
     end
 
-    assign clamped[k] = over;
-    assign power[k]   = over ? 16'hFFFF : scaled;
+    // ------------------------------------------------------------------------
+    // Clamp
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+      clamped[k] <= over;
+      power[k]   <= over ? 16'hFFFF : scaled;
+    end
   end
 
 endmodule

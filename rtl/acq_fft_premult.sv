@@ -25,24 +25,32 @@ module acq_fft_premult
     assign replica_im  = coefficient[k][15:8];
 
     // ------------------------------------------------------------------------
-    // Product with rounding offset
+    // Partial products
     // ------------------------------------------------------------------------
-    logic signed [24:0] sum_re;
-    logic signed [24:0] sum_im;
+    logic signed [23:0] re_re;
+    logic signed [23:0] im_im;
+    logic signed [23:0] re_im;
+    logic signed [23:0] im_re;
 
     always_ff @(posedge clk) begin
-      sum_re <= spectrum_re * replica_re - spectrum_im * replica_im + 25'(ROUND_OFFSET);
-      sum_im <= spectrum_re * replica_im + spectrum_im * replica_re + 25'(ROUND_OFFSET);
+      re_re <= spectrum_re * replica_re;
+      im_im <= spectrum_im * replica_im;
+      re_im <= spectrum_re * replica_im;
+      im_re <= spectrum_im * replica_re;
     end
 
     // ------------------------------------------------------------------------
-    // Shift and clamp
+    // Sum, shift and clamp
     // ------------------------------------------------------------------------
+    logic signed [24:0] sum_re;
+    logic signed [24:0] sum_im;
     logic signed [24:0] scaled_re;
     logic signed [24:0] scaled_im;
     logic signed [15:0] clamped_re;
     logic signed [15:0] clamped_im;
 
+    assign sum_re    = 25'(re_re) - 25'(im_im) + 25'(ROUND_OFFSET);
+    assign sum_im    = 25'(re_im) + 25'(im_re) + 25'(ROUND_OFFSET);
     assign scaled_re = sum_re >>> SHIFT_PRODUCT;
     assign scaled_im = sum_im >>> SHIFT_PRODUCT;
 

@@ -11,8 +11,8 @@ module acq_fft_twiddle (
 );
 
   // Output k needs T(k e) with e below a quarter turn. Every exponent folds
-  // into the first octant by quadrant and reflection, one cycle ahead of the
-  // table.
+  // into the first octant by quadrant and reflection, two cycles ahead of
+  // the signed twiddle.
   logic [3:1][11:0] angle;
 
   assign angle[1] = {2'b00, exponent};
@@ -43,12 +43,14 @@ module acq_fft_twiddle (
     end
 
     // ------------------------------------------------------------------------
-    // Table and sign
+    // Table
     // ------------------------------------------------------------------------
     logic [12:0] table_cosine;
     logic [11:0] table_sine;
     logic [13:0] magnitude_re;
     logic [13:0] magnitude_im;
+    logic        re_negative_q;
+    logic        im_negative_q;
 
     acq_fft_twiddle_rom u_rom (
       .index  (index),
@@ -56,12 +58,19 @@ module acq_fft_twiddle (
       .sine   (table_sine)
     );
 
-    assign magnitude_re = swap ? {2'b00, table_sine} : {1'b0, table_cosine};
-    assign magnitude_im = swap ? {1'b0, table_cosine} : {2'b00, table_sine};
-
     always_ff @(posedge clk) begin
-      twiddle_re[k] <= re_negative ? 14'd0 - magnitude_re : magnitude_re;
-      twiddle_im[k] <= im_negative ? 14'd0 - magnitude_im : magnitude_im;
+      magnitude_re  <= swap ? {2'b00, table_sine} : {1'b0, table_cosine};
+      magnitude_im  <= swap ? {1'b0, table_cosine} : {2'b00, table_sine};
+      re_negative_q <= re_negative;
+      im_negative_q <= im_negative;
+    end
+
+    // ------------------------------------------------------------------------
+    // Sign
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+      twiddle_re[k] <= re_negative_q ? 14'd0 - magnitude_re : magnitude_re;
+      twiddle_im[k] <= im_negative_q ? 14'd0 - magnitude_im : magnitude_im;
     end
   end
 
