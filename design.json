@@ -53,15 +53,27 @@
   "bench": {
     "top": "tb_siskin_acq",
     "files": [
+      "tb/acq_bench_pkg.sv",
+      "tb/acq_bench_if.sv",
       "tb/tb_siskin_acq.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=workload_bins2 +case2=workload_bins6",
+      "+test=detect +cases=delay_low:5,delay_zero:1,delay_wrap:16383,delay_top:16381",
+      "+test=detect +cases=doppler_negative:9000,bin_wrap:12345,offset_plus:7000,offset_minus:3332",
+      "+test=detect +cases=mid_delay:5000,mid_delay_high_threshold:5000,noise_only:noise,strong:10000",
+      "+test=errors +case=delay_low",
+      "+test=backpressure +case=offset_plus",
+      "+test=reset +case=delay_wrap",
+      "+test=overrun +case=offset_minus +case2=delay_low",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
