@@ -8,6 +8,8 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
+import numpy as np
+
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent.parent / "model"))
 
@@ -15,6 +17,7 @@ import acq_model as model   # noqa: E402
 import acq_signal as signal  # noqa: E402
 
 CODE_SEEDS = (4001, 4002)
+TONE_LEVEL = 8.0
 
 
 @dataclass(frozen=True)
@@ -31,6 +34,8 @@ class Case:
     threshold: int = model.PKG.default_threshold
     snapshot: str = None
     want: dict = None
+    saturates: bool = False
+    tone: float = None
 
 
 # ============================================================================
@@ -65,6 +70,11 @@ CASES = [
          want=dict(detected=0)),
     Case("strong", 10000, 1500, 50, 21, 4, 5, "50 dB-Hz signal, no power saturation",
          want=dict(detected=1, best_bin=6, coarse_delay=2500, refined_delay=10000, offset=0)),
+    Case("saturated", 2000, 250, 80, 23, 0, 3, "80 dB-Hz signal, transform words and delay power clamp",
+         saturates=True, want=dict(detected=1, best_bin=1, refined_delay=2000)),
+    Case("interferer", 4000, 500, 48, 24, 0, 3,
+         "tone 10 bins above the upper lobe, 8 times the noise, clamps 16-bit transform words",
+         tone=1024000 + 2500, want=dict()),
     Case("workload", 6543, -4700, 45, 22, -20, 41, "workload, 41 bins from -5 kHz to +5 kHz",
          want=dict(detected=1, best_bin=-19, refined_delay=6543)),
     Case("workload_bins2", 6543, -4700, 45, 22, -20, 2, "workload snapshot searched over 2 bins",
@@ -80,7 +90,14 @@ CASES = [
 
 def build(case):
     chips = signal.random_code(CODE_SEEDS[case.slot])
-    snap = signal.snapshot(chips, case.delay, case.doppler, case.cn0, case.seed)
+    if case.tone is None:
+        snap = signal.snapshot(chips, case.delay, case.doppler, case.cn0, case.seed)
+    else:
+        rng = np.random.default_rng(case.seed)
+        samples = signal.baseband(chips, case.delay, case.doppler, case.cn0, rng)
+        time = np.arange(samples.size) / signal.SAMPLE_RATE
+        samples = samples + TONE_LEVEL * np.exp(2j * np.pi * case.tone * time)
+        snap = signal.pack_bytes(signal.quantize(samples))
     config = model.Config(case.slot, case.first_bin, case.bin_count, case.threshold)
     run = model.acquire(snap, chips, config)
     return chips, snap, config, run
@@ -89,8 +106,8 @@ def build(case):
 def check(case, run):
     result = model.decode_result(run.beats)
     wrong = {key: (result[key], value) for key, value in (case.want or {}).items() if result[key] != value}
-    if result["saturated"]:
-        wrong["saturated"] = (1, 0)
+    if result["saturated"] != int(case.saturates):
+        wrong["saturated"] = (result["saturated"], int(case.saturates))
     return result, wrong
 
 
