@@ -173,14 +173,17 @@ set front_first_stages [first_stages fe_clk]
 
 # The write pointer, the write side's FIFO reset, the arm acknowledgement
 # and the overflow flag reach clk only through two-flop synchronizers. Each
-# path is bounded by one core period and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks fe_clk] -to $core_first_stages
-set_false_path -hold -from [get_clocks fe_clk] -to $core_first_stages
+# path is bounded by one core period and has no hold check. The bound starts
+# at registers, so that the raw resets keep their own budget in mode shift.
+set front_registers [all_registers -clock fe_clk]
+set_max_delay 943 -ignore_clock_latency -from $front_registers -to $core_first_stages
+set_false_path -hold -from $front_registers -to $core_first_stages
 
 # The read pointer and the arm level reach fe_clk only through two-flop
 # synchronizers. Each path is bounded by one core period and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $front_first_stages
-set_false_path -hold -from [get_clocks clk] -to $front_first_stages
+set core_registers [all_registers -clock clk]
+set_max_delay 943 -ignore_clock_latency -from $core_registers -to $front_first_stages
+set_false_path -hold -from $core_registers -to $front_first_stages
 
 set fifo_words [get_cells u_capture.fifo_q*]
 

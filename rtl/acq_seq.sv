@@ -174,15 +174,18 @@ module acq_seq
   reply_t      result_entry;
 
   logic        m_valid_q;
-  logic        m_valid_d;
   logic [63:0] m_data_q;
   logic        m_last_q;
   logic        m_result_q;
   logic [2:0]  m_beat_q;
   logic        taken;
   logic        more_beats;
-  logic        output_free;
-  logic        pop;
+  logic        pop_ready;
+  logic        pop_idle;
+  logic [1:0]  queue_count_ready;
+  logic [1:0]  queue_count_idle;
+  logic        valid_ready;
+  logic        valid_idle;
 
   logic [3:0]  phase;
   logic [47:0] status_fields;
@@ -592,18 +595,16 @@ module acq_seq
 
   assign hold_beat = (queue_count_q != 2'd0);
 
+  // m_axis_tready arrives late from its pin. Each register that depends on
+  // it is given both outcomes, and the ready selects the last multiplexer.
   assign taken       = m_valid_q & m_axis_tready;
   assign more_beats  = m_result_q & (m_beat_q != 3'd4);
-  assign output_free = ~m_valid_q | (taken & ~more_beats);
-  assign pop         = output_free & (order_count != 3'd0);
+  assign pop_ready   = (~m_valid_q | ~more_beats) & (order_count != 3'd0);
+  assign pop_idle    = ~m_valid_q & (order_count != 3'd0);
 
-  always_comb begin
-    if (pop) begin
-      queue_count_d = 2'(order_count - 3'd1);
-    end else begin
-      queue_count_d = order_count[1:0];
-    end
-  end
+  assign queue_count_ready = pop_ready ? 2'(order_count - 3'd1) : order_count[1:0];
+  assign queue_count_idle  = pop_idle  ? 2'(order_count - 3'd1) : order_count[1:0];
+  assign queue_count_d     = m_axis_tready ? queue_count_ready : queue_count_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -612,7 +613,7 @@ module acq_seq
       queue_q[1]    <= '0;
     end else begin
       queue_count_q <= queue_count_d;
-      if (pop) begin
+      if (m_axis_tready ? pop_ready : pop_idle) begin
         queue_q[0] <= order[1];
         queue_q[1] <= order[2];
       end else begin
@@ -685,46 +686,80 @@ module acq_seq
   // ==========================================================================
   // Response output register
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      m_valid_q  <= 1'b0;
-      m_last_q   <= 1'b0;
-      m_result_q <= 1'b0;
-      m_beat_q   <= 3'd0;
-    end else if (taken & more_beats) begin
-      m_last_q <= (m_beat_q == 3'd3);
-      m_beat_q <= m_beat_q + 3'd1;
-    end else if (pop) begin
-      m_valid_q  <= 1'b1;
-      m_last_q   <= (order[0].kind != REPLY_RESULT);
-      m_result_q <= (order[0].kind == REPLY_RESULT);
-      m_beat_q   <= 3'd0;
-    end else if (taken) begin
-      m_valid_q  <= 1'b0;
-      m_last_q   <= 1'b0;
-      m_result_q <= 1'b0;
+  logic        last_ready;
+  logic        last_idle;
+  logic        result_ready;
+  logic        result_idle;
+  logic [2:0]  beat_ready;
+  logic [2:0]  beat_idle;
+  logic [63:0] data_ready;
+  logic [63:0] data_idle;
+
+  // outcome with the beat taken
+  always_comb begin
+    valid_ready  = m_valid_q;
+    last_ready   = m_last_q;
+    result_ready = m_result_q;
+    beat_ready   = m_beat_q;
+    data_ready   = m_data_q;
+    if (m_valid_q & more_beats) begin
+      last_ready = (m_beat_q == 3'd3);
+      beat_ready = m_beat_q + 3'd1;
+      data_ready = next_result_beat;
+    end else if (pop_ready) begin
+      valid_ready  = 1'b1;
+      last_ready   = (order[0].kind != REPLY_RESULT);
+      result_ready = (order[0].kind == REPLY_RESULT);
+      beat_ready   = 3'd0;
+      data_ready   = first_beat;
+    end else if (m_valid_q) begin
+      valid_ready  = 1'b0;
+      last_ready   = 1'b0;
+      result_ready = 1'b0;
+    end
+  end
+
+  // outcome with the beat held
+  always_comb begin
+    valid_idle  = m_valid_q;
+    last_idle   = m_last_q;
+    result_idle = m_result_q;
+    beat_idle   = m_beat_q;
+    data_idle   = m_data_q;
+    if (pop_idle) begin
+      valid_idle  = 1'b1;
+      last_idle   = (order[0].kind != REPLY_RESULT);
+      result_idle = (order[0].kind == REPLY_RESULT);
+      beat_idle   = 3'd0;
+      data_idle   = first_beat;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      m_data_q <= 64'd0;
-    end else if (taken & more_beats) begin
-      m_data_q <= next_result_beat;
-    end else if (pop) begin
-      m_data_q <= first_beat;
+      m_valid_q  <= 1'b0;
+      m_last_q   <= 1'b0;
+      m_result_q <= 1'b0;
+      m_beat_q   <= 3'd0;
+      m_data_q   <= 64'd0;
+    end else begin
+      m_valid_q  <= m_axis_tready ? valid_ready  : valid_idle;
+      m_last_q   <= m_axis_tready ? last_ready   : last_idle;
+      m_result_q <= m_axis_tready ? result_ready : result_idle;
+      m_beat_q   <= m_axis_tready ? beat_ready   : beat_idle;
+      m_data_q   <= m_axis_tready ? data_ready   : data_idle;
     end
   end
 
   // Request beats wait while any response is held, so the queue never needs
   // more than two entries.
-  assign m_valid_d = pop | (m_valid_q & ~(taken & ~more_beats));
-
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       tready_q <= 1'b0;
+    end else if (m_axis_tready) begin
+      tready_q <= ~valid_ready & (queue_count_ready == 2'd0);
     end else begin
-      tready_q <= ~m_valid_d & (queue_count_d == 2'd0);
+      tready_q <= ~valid_idle & (queue_count_idle == 2'd0);
     end
   end
 
