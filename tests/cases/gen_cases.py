@@ -18,6 +18,7 @@ import acq_signal as signal  # noqa: E402
 
 CODE_SEEDS = (4001, 4002)
 TONE_LEVEL = 8.0
+TONE_PHASE = 1.25 * np.pi     # gives negative as well as positive clamps
 
 
 @dataclass(frozen=True)
@@ -70,11 +71,11 @@ CASES = [
          want=dict(detected=0)),
     Case("strong", 10000, 1500, 50, 21, 4, 5, "50 dB-Hz signal, no power saturation",
          want=dict(detected=1, best_bin=6, coarse_delay=2500, refined_delay=10000, offset=0)),
-    Case("saturated", 2000, 250, 80, 23, 0, 3, "80 dB-Hz signal, transform words and delay power clamp",
-         saturates=True, want=dict(detected=1, best_bin=1, refined_delay=2000)),
+    Case("saturated", 14000, 250, 80, 23, 0, 3, "80 dB-Hz signal at a delay above 3,072, delay power clamps",
+         saturates=True, want=dict(detected=1, best_bin=1, refined_delay=14000)),
     Case("interferer", 4000, 500, 48, 24, 0, 3,
-         "tone 10 bins above the upper lobe, 8 times the noise, clamps 16-bit transform words",
-         tone=1024000 + 2500, want=dict()),
+         "tone 11 bins below the upper lobe, 8 times the noise, clamps 16-bit transform words",
+         tone=1024000 - 2750, want=dict()),
     Case("workload", 6543, -4700, 45, 22, -20, 41, "workload, 41 bins from -5 kHz to +5 kHz",
          want=dict(detected=1, best_bin=-19, refined_delay=6543)),
     Case("workload_bins2", 6543, -4700, 45, 22, -20, 2, "workload snapshot searched over 2 bins",
@@ -96,7 +97,7 @@ def build(case):
         rng = np.random.default_rng(case.seed)
         samples = signal.baseband(chips, case.delay, case.doppler, case.cn0, rng)
         time = np.arange(samples.size) / signal.SAMPLE_RATE
-        samples = samples + TONE_LEVEL * np.exp(2j * np.pi * case.tone * time)
+        samples = samples + TONE_LEVEL * np.exp(1j * (2 * np.pi * case.tone * time + TONE_PHASE))
         snap = signal.pack_bytes(signal.quantize(samples))
     config = model.Config(case.slot, case.first_bin, case.bin_count, case.threshold)
     run = model.acquire(snap, chips, config)
