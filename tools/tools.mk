@@ -1,0 +1,57 @@
+# ============================================================================
+# tools.mk : commands of synthesis, layout and equivalence
+# ============================================================================
+
+SYNTH_TOOL   = gatesyn
+LAYOUT_TOOL  = laypnr
+EQUIV_TOOL   = eqcheck
+SIM_TOOL     = poppy
+
+# The SDC sources the sign-off procedures from this folder.
+export SDC_READ_DIR = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# run_synthesis RTL
+define run_synthesis
+	RTL_FILES="$(1)" $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+endef
+
+# Cell counts of each unit, from a run that keeps the units' borders
+define run_unit_counts
+	SYNTH_DIR=$(UNIT_DIR) SYNTH_KEEP_UNITS="$(UNIT_MODULES)" $(SYNTH_TOOL) tools/synth.tcl \
+	  > $(UNIT_DIR)/synth.log 2>&1 || (tail -n 30 $(UNIT_DIR)/synth.log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# run_layout LOG SCRIPT [VARIABLE=VALUE..]
+define run_layout
+	mkdir -p $(LOG_DIR)
+	$(3) $(LAYOUT_TOOL) -exit -no_splash -threads $(NUM_CORES) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || (tail -n 40 $(LOG_DIR)/$(1).log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# run_equivalence NETLIST FOLDER RTL
+define run_equivalence
+	RTL_FILES="$(3)" tools/equivalence.sh $(1) $(2)
+endef
+
+# A Tcl file of one's own in the layout tool, with the flow's settings
+run-layout-script:
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(NUM_CORES) $(SCRIPT)
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) -version
+	@$(EQUIV_TOOL) --version
+	@$(SIM_TOOL) --version
+
+.PHONY: tool-versions
