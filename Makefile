@@ -1,0 +1,185 @@
+# ============================================================================
+# Makefile : build and checks of siskin_acq
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+PYTHON            ?= python3
+export FLOW_SCRIPTS = flow
+export FLOW_DIR     = build/flow
+export SYNTH_DIR    = $(FLOW_DIR)/synth
+export UNIT_DIR     = $(FLOW_DIR)/units
+export LAYOUT_DIR   = $(FLOW_DIR)
+export LOG_DIR      = $(FLOW_DIR)/logs
+export SYNTH_SDC_FILE ?= constraints/func.sdc
+export SDC_FILE    ?= constraints/siskin_acq.sdc
+export SCAN_CHAINS_FILE = $(LAYOUT_DIR)/scan_chains.json
+
+export RTL_FILES   := $(shell $(PYTHON) scripts/rtl_files.py 2>/dev/null)
+
+STAMP               = $(PYTHON) scripts/stamp.py
+QUOTED_DONT_USE     = $(foreach pattern,$(DONT_USE_CELLS),'$(pattern)')
+UNIT_MODULES        = acq_capture acq_sideband acq_replica acq_fft acq_peak acq_corr acq_seq \
+                      acq_sram_256x256 acq_sram_128x64
+SIGNOFF_CONFIG      = signoff/siskin_acq.toml
+
+export SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
+
+# Synthesis and the equivalence check read one copy of the RTL, taken when
+# synthesis starts, so that an edit during a run cannot set them apart.
+SYNTH_RTL_DIR       = $(SYNTH_DIR)/rtl
+SYNTH_RTL           = $(addprefix $(SYNTH_RTL_DIR)/,$(notdir $(RTL_FILES)))
+FLOORPLAN_DB        = $(LAYOUT_DIR)/2_floorplan.odb
+GLOBAL_DB           = $(LAYOUT_DIR)/3_2_place_gp.odb
+GLOBAL_DEF          = $(LAYOUT_DIR)/3_2_place_gp.def
+GLOBAL_NETLIST      = $(LAYOUT_DIR)/3_2_place_gp.v
+PLACED_DB           = $(LAYOUT_DIR)/3_3_place.odb
+PLACED_DEF          = $(LAYOUT_DIR)/3_3_place.def
+PICTURE             = $(LAYOUT_DIR)/3_3_place.png
+EQUIV_DIR           = $(FLOW_DIR)/equivalence
+
+all: place
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@test -n "$(RTL_FILES)" || ($(PYTHON) scripts/rtl_files.py; exit 1)
+	@$(STAMP) $@ $(RTL_FILES) constraints tools/synth.tcl -- \
+	  $(SLOW_LIB_FILES) $(QUOTED_DONT_USE) $(CLOCK_GATE_CELL) $(TIE_HI_CELL) $(TIE_LO_CELL)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+	rm -rf $(SYNTH_RTL_DIR)
+	mkdir -p $(SYNTH_RTL_DIR)
+	cp $(RTL_FILES) $(SYNTH_RTL_DIR)/
+	$(call run_synthesis,$(SYNTH_RTL))
+	$(PYTHON) scripts/check_cells.py $@ --slvt-max $(SLVT_MAX_SHARE) \
+	  --banned $(QUOTED_DONT_USE) | tee $(SYNTH_DIR)/cells.txt
+
+$(UNIT_DIR)/units.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) constraints tools/synth.tcl -- \
+	  $(SLOW_LIB_FILES) $(QUOTED_DONT_USE) $(CLOCK_GATE_CELL) $(UNIT_MODULES)
+
+$(UNIT_DIR)/unit_cells.txt: $(UNIT_DIR)/units.stamp
+	mkdir -p $(UNIT_DIR)
+	$(run_unit_counts)
+	$(PYTHON) scripts/unit_cells.py $(UNIT_DIR)/synth_cells_by_module.txt > $@
+
+synth: $(SYNTH_NETLIST)
+unit-counts: $(UNIT_DIR)/unit_cells.txt
+	cat $<
+
+# ============================================================================
+# Floorplan, grid and scan swap
+# ============================================================================
+$(LAYOUT_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) constraints flow/load.tcl flow/floorplan.tcl \
+	  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/port_registers.tcl \
+	  flow/checks.tcl -- \
+	  $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_WALL) $(MACRO_CODE) $(PORT_REGION_WIDTH) \
+	  $(MACRO_CHANNEL) $(MACRO_BACK_GAP) $(MACRO_EAST_AREA) $(MACRO_HALO) $(TAP_DISTANCE) \
+	  $(WEST_PINS) $(EAST_PINS) $(PIN_LAYERS) $(SUPPLY_PIN_LAYER) $(SLOW_LIB_FILES)
+
+$(FLOORPLAN_DB): $(LAYOUT_DIR)/2_floorplan.stamp $(SYNTH_NETLIST)
+	$(call run_layout,2_floorplan,flow/floorplan.tcl)
+
+floorplan: $(FLOORPLAN_DB)
+
+# ============================================================================
+# Global placement and scan stitch
+# ============================================================================
+$(LAYOUT_DIR)/3_2_place_gp.stamp: $(FLOORPLAN_DB) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_DB) constraints flow/load.tcl flow/place_global.tcl \
+	  flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl -- \
+	  $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_FE_CHAIN) $(SCAN_NO_END_PATTERN) $(SPARE_GROUPS) \
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(GLOBAL_DB): $(LAYOUT_DIR)/3_2_place_gp.stamp $(FLOORPLAN_DB)
+	$(call run_layout,3_2_place_gp,flow/place_global.tcl)
+
+place-global: $(GLOBAL_DB)
+
+# ============================================================================
+# Repair, legal placement, reports and picture
+# ============================================================================
+$(LAYOUT_DIR)/3_3_place.stamp: $(GLOBAL_DB) FORCE
+	@$(STAMP) $@ $(GLOBAL_DB) constraints flow/load.tcl flow/place_repair.tcl \
+	  flow/reports.tcl -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_TARGET_PS)
+
+$(PLACED_DB): $(LAYOUT_DIR)/3_3_place.stamp $(GLOBAL_DB)
+	$(call run_layout,3_3_place,flow/place_repair.tcl)
+
+# The layout tool draws no pictures, so OpenROAD reads the DEF for one.
+$(LAYOUT_DIR)/picture.stamp: $(PLACED_DB) FORCE
+	@$(STAMP) $@ $(PLACED_DEF) flow/picture.tcl
+
+$(PICTURE): $(LAYOUT_DIR)/picture.stamp $(PLACED_DB)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/picture.tcl \
+	  > $(LOG_DIR)/picture.log 2>&1 || (tail -n 20 $(LOG_DIR)/picture.log; exit 1)
+
+# Sign-off modes: the flow's own constraints leave scan_en and test_mode
+# free, the modes hold them.
+.PRECIOUS: $(LAYOUT_DIR)/3_3_place_%.stamp
+$(LAYOUT_DIR)/3_3_place_%.stamp: $(PLACED_DB) FORCE
+	@$(STAMP) $@ $(PLACED_DB) constraints flow/load.tcl flow/timing.tcl flow/reports.tcl
+
+$(LAYOUT_DIR)/reports/3_3_place_%_summary.txt: $(LAYOUT_DIR)/3_3_place_%.stamp $(PLACED_DB)
+	$(call run_layout,3_3_place_$*,flow/timing.tcl,TIMING_STEP=3_3_place TIMING_MODE=$* SDC_FILE=constraints/$*.sdc)
+
+place: $(PLACED_DB) $(PICTURE) $(foreach mode,func shift,$(LAYOUT_DIR)/reports/3_3_place_$(mode)_summary.txt)
+	@for mode in "" _func _shift; do echo "== 3_3_place$$mode"; \
+	  head -4 $(LAYOUT_DIR)/reports/3_3_place$${mode}_summary.txt; done
+
+# ============================================================================
+# Equivalence of the stitched netlist
+# ============================================================================
+$(EQUIV_DIR)/equivalence.stamp: $(GLOBAL_DB) FORCE
+	@$(STAMP) $@ $(GLOBAL_NETLIST) $(SYNTH_RTL_DIR) $(SYNTH_DIR)/hints tools/equivalence.sh -- \
+	  $(SLOW_LIB_FILES)
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/equivalence.stamp $(GLOBAL_DB)
+	rm -f $@
+	$(call run_equivalence,$(GLOBAL_NETLIST),$(EQUIV_DIR),$(SYNTH_RTL))
+	touch $@
+
+equivalence: $(EQUIV_DIR)/pass
+
+# ============================================================================
+# Checks
+# ============================================================================
+check-floorplan: $(GLOBAL_DB)
+	$(PYTHON) scripts/check_floorplan.py --def $(GLOBAL_DEF) --chains $(SCAN_CHAINS_FILE) \
+	  --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+
+test-flow: $(GLOBAL_DB)
+	FLOW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" PYTHONDONTWRITEBYTECODE=1 \
+	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/flow
+
+place-ci: $(GLOBAL_DB)
+
+early: $(GLOBAL_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DEF) --out $(FLOW_DIR)/signoff_early -j $(NUM_CORES)
+
+SIGNOFF_CI_CHECKS   = lock,design,bench,mutants
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(FLOW_DIR)/signoff_ci -j $(NUM_CORES)
+	$(MAKE) place-ci
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) test-flow
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+.PHONY: all synth unit-counts floorplan place-global place equivalence check-floorplan \
+        test-flow place-ci early ci clean-flow run-layout-script
