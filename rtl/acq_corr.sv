@@ -512,7 +512,7 @@ module acq_corr
       end
       {offset, delay} = place(index);
       level_offset[p] <= offset;
-      level_delay[p]  <= delay_choice[delay];
+      level_delay[p]  <= delay_choice[(delay > 4'd8) ? 4'd8 : delay];
     end
   end
 

@@ -132,12 +132,13 @@ module acq_fft
     step       = lower_pass ? 3'(stage - 4'd6) : stage[2:0];
     digit      = search ? step : 3'd5 - step;
 
+    // Idle stage numbers past 5 read the last entry, so no read leaves the tables.
     if (search) begin
-      shift = SHIFT_INVERSE[step];
+      shift = SHIFT_INVERSE[(step > 3'd5) ? 3'd5 : step];
     end else if (command == CMD_FWD_REPLICA) begin
-      shift = SHIFT_REPLICA[step];
+      shift = SHIFT_REPLICA[(step > 3'd5) ? 3'd5 : step];
     end else begin
-      shift = SHIFT_SIDEBAND[step];
+      shift = SHIFT_SIDEBAND[(step > 3'd5) ? 3'd5 : step];
     end
 
     upper_band = command == CMD_FWD_UPPER || (search && !lower_pass);
