@@ -41,10 +41,12 @@ set_design_rules -same_polarity -keep_macros
 # Clock gates
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
-# Threshold mix
+# Threshold mix and aim
 # At the default price of leakage a third of the cells came out SLVT, over
-# the limit of 35%; twice that price left about a quarter.
-set_layout_estimate -figures {leak_price 0.08}
+# the limit of 35%; twice that price left about a quarter. Placement took
+# about 150 ps from the deepest paths of the first trial, which synthesis had
+# left with a few ps to spare, so synthesis aims at 823 ps of the 943.
+set_layout_estimate -figures {leak_price 0.08 aim 0.872}
 
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SYNTH_SDC_FILE)
 
