@@ -76,8 +76,9 @@ written. The last column names the test or run that covers it.
        unknown values.
      - serious
      - Each unit's registered reset is ORed into its clock gate's enable.
-     - four-state simulation with no control output unknown after reset;
-       gate-level bench from all ones and three random starts
+     - bench monitors that fail on an unknown control output after reset,
+       which act in a four-state simulator; the gate-level bench from all
+       ones and three random starts has not run yet
    * - R7
      - Hold repair at the 2,467 macro input pins adds 5,000 to 12,000 cells
        that the cell plan left out.
@@ -85,8 +86,9 @@ written. The last column names the test or run that covers it.
      - Hold and tree buffers are counted in the core size, LANES is set from
        the synthesis count, and the macro clock pins join the register tree
        after clock tree synthesis.
-     - first routed run, which records hold buffers and the final instance
-       count in the run records
+     - first routed run, which will record hold buffers and the final
+       instance count; no routed run exists yet, and the core size carries
+       the hold buffers as an estimate (specification, section 11.3)
    * - R8
      - The kit's fakeram model ORs writes and drives X after a cycle without
        an enabled read, so a read register that loads every cycle passes X.
@@ -100,10 +102,29 @@ written. The last column names the test or run that covers it.
      - minor
      - The correlator is planned at 12,000 cells and the FFT engine at
        22,000.
-     - first synthesis, cells per unit in the run records
+     - first synthesis, cells per unit in the specification, section 12
+       (the correlator measured 34,304 cells, so the finding stood)
    * - R10
      - The plan said the macros take three quarters of the area. They take
        35% of the core and 71% of the placed area.
      - minor
      - Text corrected.
      - none needed
+
+2 Changes after the review
+==========================
+
+The changes below alter the reviewed plan. They have not yet had a review of
+their own, which is open.
+
+==================================  ==============================================
+Change                              Reason
+==================================  ==============================================
+RESULT header 13 cycles after the   the correlator's rotation needed its own
+last snapshot read, not 12          pipeline stage to meet 943 ps (run r01)
+98,183 synthesized cells, not       the correlator and the FFT engine measured
+about 50,000, with LANES kept at 4  34,304 and 32,974 cells (specification,
+                                    section 12)
+Core of 582.228 x 146.88 um, not    sized from the measured synthesis area at
+540 x 135 um                        50% utilization (section 11.3)
+==================================  ==============================================

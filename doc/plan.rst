@@ -389,8 +389,110 @@ all data ports                shift  3.0 ns input and output
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
 
-11 Limitations
-==============
+11 Floorplan
+============
+
+The block is one flat core of 582.228 x 146.88 um (3.96:1). The ten macros
+stand unrotated in one wall along the north edge, and the standard cells fill
+the strip of about 60 um below it and the two ends. The north and south edges
+carry no pins, because the block sits between the tracking-channel array and
+the application cluster.
+
+11.1 Macro wall
+---------------
+
+From west to east the wall holds the macros below. A pair faces its pin edges
+across a channel of 20 um, which holds both macros' request and read
+registers and their hold buffers, and the backs of neighbouring pairs stand
+2 um apart.
+
+=================================  ===========  ==========================
+Macros                             Orientation  Pins face
+=================================  ===========  ==========================
+``u_snapshot``                     R0           west cell area
+``u_spec_u0``, ``u_spec_u1``       MY, R0       shared channel
+``u_work0``, ``u_work1``           MY, R0       shared channel
+``u_spec_l0``, ``u_spec_l1``       MY, R0       shared channel
+``u_replica``, ``u_power``         MY, R0       shared channel
+``u_code``                         MY           west cell area
+=================================  ===========  ==========================
+
+The snapshot faces the west end, where capture, filters and correlator are
+placed, and the code memory stands at the west end of the wall for the same
+reason. The FFT engine sits under the sideband and work pairs, and the
+sequencer and the stream registers at the east end.
+
+11.2 Pins and grid
+------------------
+
+The sample bus, ``fe_clk``, ``fe_rst_n`` and ``scan_in`` enter on the west
+edge. Both streams, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and
+``scan_out`` sit on the east edge. Pins are on M4 and M6, and every port
+register is placed in a band of 12 um along its edge. Signals route on M2 to
+M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps for the via
+arrays, and an M8 and M9 mesh whose M9 straps are the supply pins. Each
+macro's M4 supply pins are joined by M5 straps across the macro.
+
+11.3 Core size
+--------------
+
+The core is sized for 50% utilization (standard cells, taps and macros over
+the core) from the synthesis of run r03. The table below gives the
+derivation.
+
+======================================================  ===========
+Item                                                    Area (um2)
+======================================================  ===========
+standard cells after synthesis                          12,916
+scan flip-flops, 16,067 x 0.0729                        1,171
+growth through placement, tree and repair, 15%          2,113
+hold buffers at 2,467 macro inputs, 5 x BUFx2 each      899
+taps                                                    232
+macros                                                  25,498
+total                                                   42,830
+core at 50%                                             85,660
+======================================================  ===========
+
+The height is 84.24 + *n* x 2.16 um, so that the lower edge of the wall lies
+on the row and M4 track grid, which gives 146.88 um and a width of
+582.228 um. The 15% growth and the hold buffers are estimates until the first
+routed run measures them. Run r04 placed 15,694 um2 of standard cells at
+48.4% before the clock tree and hold repair.
+
+12 Size
+=======
+
+The plan set LANES from the first synthesis count, to the value nearest
+50,000 cells that meets the bin budget. The full RTL measured 88,778 cells at
+LANES = 4 in run r03 (98,183 when synthesis aims at 823 ps in run r04), far
+above the plan. The cells of each unit in run r03 are below.
+
+==================  ========  ========
+Unit                Cells     Planned
+==================  ========  ========
+``acq_corr``        34,304    12,000
+``acq_fft``         32,974    22,000
+``acq_sideband``    4,064     3,000
+``acq_seq``         1,644     4,000
+``acq_peak``        1,627     1,500
+``acq_capture``     1,321     2,000
+``acq_replica``     455       600
+memory wrappers     10,118    6,000
+top level           1,293     n/a
+==================  ========  ========
+
+The correlator's size follows from the 13-cycle result latency, which needs
+14 time-shared squarers beside 54 accumulators that each add 16 terms a
+cycle, and does not depend on LANES. At LANES = 2 the engine would halve its
+arithmetic (twiddle multipliers, premultipliers, squarers, butterfly, about
+15,000 cells of the engine), which would save about 7,500 cells and still
+leave about 81,000. Two lanes would meet the bin budget (T\ :sub:`B` =
+24,976 cycles, 49,952 lane cycles), but the engine's address generator and
+memory schedule are written for four lanes only. LANES therefore stays 4,
+and the size above the plan is an open item of the design.
+
+13 Limitations
+===============
 
 A single 4 ms snapshot can straddle a transition of the pilot's secondary
 code, which splits the correlation and lowers the peak by up to the full

@@ -1,0 +1,66 @@
+.. ===========================================================================
+.. README.rst : run table of siskin_acq
+.. ===========================================================================
+
+==================
+Siskin-ACQ runs
+==================
+
+1 Run table
+===========
+
+Every run that decided something is listed below, failed ones too, with the
+record that explains it. Slacks are at the SS corner with 5% OCV, 10% on the
+macros and 28 ps setup uncertainty, in mode func unless noted. Hold, overflow
+and DRC are not measured before clock tree synthesis and routing, which no run
+has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 10 10 10 9 12 19
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - placement
+     - -158.6
+     - -82.5
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `r01 <r01_trial_placement.rst>`_
+   * - r02
+     - bench on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r02 <r02_bank_parity.rst>`_
+   * - r03
+     - placement
+     - -174.4
+     - -8.7
+     - not run
+     - not run
+     - not run
+     - 15,019
+     - `r03 <r03_pipelined_units.rst>`_
+   * - r04
+     - placement
+     - -12.8
+     - -0.046
+     - not run
+     - not run
+     - not run
+     - 15,694
+     - `r04 <r04_placed_target_met.rst>`_
