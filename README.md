@@ -17,6 +17,7 @@ work.
 ## Targets and results
 
 Each figure names the run that made it (`runs/README.rst` lists the runs).
+The layout figures of r04 come from the RTL and flow of commit 4f3adcc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,7 +57,9 @@ Open items, each in `signoff/pending` or `doc/plan.rst`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the
+On a clean checkout of this work it took 19 minutes and passed, with the
+mutants check open as listed. It runs the sign-off command's lock, design,
+bench and mutants checks, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an open supply), an
 equivalence proof of that netlist against the RTL, the early sign-off on the
