@@ -1155,7 +1155,7 @@ module tb_siskin_acq;
       second = case_argument("case2");
       if (first == null || second == null) return;
       bus.cycle_limit = acquisition_timeout(first.bin_count(), 1'b0, ARM_EDGES) +
-                        2 * acquisition_timeout(second.bin_count(), 1'b0, ARM_EDGES) + 60000;
+                        9 * acquisition_timeout(second.bin_count(), 1'b0, ARM_EDGES) + 60000;
       power_up_reset();
 
       bus.section("R4 bytes on every fe_clk cycle after the 8,192nd");
@@ -1176,9 +1176,10 @@ module tb_siskin_acq;
 
       // An abort soon after START leaves the front end a short arming pulse.
       // Bytes keep coming up to the next START, which follows at once, and
-      // none offered before that START may enter its snapshot.
+      // none offered before that START may enter its snapshot. The waits
+      // span the whole arming round trip of the front end.
       bus.section("R4 aborts soon after START while bytes arrive");
-      for (int wait_cycles = 16; wait_cycles >= 1; wait_cycles = wait_cycles / 2) begin
+      for (int wait_cycles = 1; wait_cycles <= 16; wait_cycles *= 2) begin
         logic [7:0] tag;
         bus.fe_mode = FE_JUNK;
         tag = new_tag();
@@ -1186,12 +1187,13 @@ module tb_siskin_acq;
         acquisition_tag = tag;
         repeat (wait_cycles) @(negedge bus.clk);
         abort_acquisition($sformatf("ABORT %0d cycles after START", wait_cycles + 1));
+        held_valid = 1'b0;
+        expected_state.snapshot = 1'b0;
+        keep_bytes = 1'b1;
+        acquire(second, 1'b0, ARM_EDGES, FE_JUNK,
+                $sformatf("%s after an ABORT %0d cycles after START", second.name, wait_cycles + 1), r);
+        keep_bytes = 1'b0;
       end
-      held_valid = 1'b0;
-      expected_state.snapshot = 1'b0;
-      keep_bytes = 1'b1;
-      acquire(second, 1'b0, ARM_EDGES, FE_JUNK, {second.name, " after overrun"}, r);
-      keep_bytes = 1'b0;
       quiet_front_end();
       check_status("end of overrun test", PHASE_IDLE);
     endtask

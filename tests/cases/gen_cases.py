@@ -19,6 +19,7 @@ import acq_signal as signal  # noqa: E402
 CODE_SEEDS = (4001, 4002)
 TONE_LEVEL = 8.0
 TONE_PHASE = 1.25 * np.pi     # gives negative as well as positive clamps
+LINE_SHARE = 0.3              # chips that follow the square wave
 
 
 @dataclass(frozen=True)
@@ -37,6 +38,7 @@ class Case:
     want: dict = None
     saturates: bool = False
     tone: float = None
+    line: tuple = None
 
 
 # ============================================================================
@@ -76,6 +78,9 @@ CASES = [
     Case("interferer", 4000, 500, 48, 24, 0, 3,
          "tone 11 bins below the upper lobe, 8 times the noise, clamps 16-bit transform words",
          tone=1024000 - 2750, want=dict()),
+    Case("replica_line", 6000, 250, 45, 25, -1, 3,
+         "code with a line at replica bins 33 and -33, real part about -186, clamps to -127",
+         line=(124, 92), want=dict(detected=1, best_bin=1, coarse_delay=1500, refined_delay=6000)),
     Case("workload", 6543, -4700, 45, 22, -20, 41, "workload, 41 bins from -5 kHz to +5 kHz",
          want=dict(detected=1, best_bin=-19, refined_delay=6543)),
     Case("workload_bins2", 6543, -4700, 45, 22, -20, 2, "workload snapshot searched over 2 bins",
@@ -89,8 +94,22 @@ CASES = [
 # Generation
 # ============================================================================
 
+def line_code(seed, period, shift):
+    """Random code with a share of its chips on a square wave of the given period."""
+    chips = signal.random_code(seed)
+    rng = np.random.default_rng(seed)
+    index = np.arange(signal.CODE_CHIPS)
+    square = ((index + shift) // (period // 2)) % 2
+    follow = rng.random(signal.CODE_CHIPS) < LINE_SHARE
+    chips[:signal.CODE_CHIPS] = np.where(follow, square, chips[:signal.CODE_CHIPS])
+    return chips
+
+
 def build(case):
-    chips = signal.random_code(CODE_SEEDS[case.slot])
+    if case.line is None:
+        chips = signal.random_code(CODE_SEEDS[case.slot])
+    else:
+        chips = line_code(CODE_SEEDS[case.slot] + 2, *case.line)
     if case.tone is None:
         snap = signal.snapshot(chips, case.delay, case.doppler, case.cn0, case.seed)
     else:

@@ -31,8 +31,8 @@ The layout figures of r04 come from the RTL and flow of commit 4f3adcc.
 | Outline | about 4:1 | 582.228 x 146.88 um, 3.96:1 | r03 |
 | Instances | about 50,000 | 98,183 synthesized, 110,115 placed | r04 |
 | Static IR drop per rail | 3% | not run | none |
-| Bench runs on RTL | all pass | 10 of 10, 17.8 s | bench |
-| Mutants caught | 85% of 30, 70% of 20 control | 80% and 95% | mutants |
+| Bench runs on RTL | all pass | 10 of 10, 19.2 s | bench |
+| Mutants caught | 85% of 30, 70% of 20 control | 87% (26 of 30) and 90% (18 of 20) | mutants |
 
 ## What is closed and what is open
 
@@ -43,13 +43,15 @@ with ten runs, constraints for modes func and shift, and the flow through
 placement with its CI checks. Placed setup slack at SS meets the -47 ps
 target of the trial netlist.
 
-Open items, each in `signoff/pending` or `doc/plan.rst`:
+Open items, in `signoff/pending`, `doc/plan.rst` and `doc/design_review.rst`:
 
 - The size is 98,183 synthesized cells against the planned 50,000. LANES
   stays 4 because the engine is written for four lanes, and two lanes would
   save only about 7,500 cells (specification, section 12).
-- Mutants: 24 of 30 caught where 26 are needed. Each survivor is listed with
-  its cause in `signoff/pending`.
+- Four mutants of 30 and two of the 20 in control logic survive, which the
+  limits allow. Two of them (a bit of a square that only a saturated power
+  can set, and a memory enable stuck high during idle reads) change no output
+  that was found, and the others still need directed tests.
 - Clock tree, routing, hold, IR drop, DRC, LVS, power and the gate-level
   bench have not run.
 
@@ -57,8 +59,7 @@ Open items, each in `signoff/pending` or `doc/plan.rst`:
 
     make ci
 
-On a clean checkout of this work it took 19 minutes and passed, with the
-mutants check open as listed. It runs the sign-off command's lock, design,
+On a clean checkout of this work it took 19 minutes and passed. It runs the sign-off command's lock, design,
 bench and mutants checks, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an open supply), an
