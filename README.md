@@ -59,7 +59,7 @@ Open items, in `signoff/pending`, `doc/plan.rst` and `doc/design_review.rst`:
 
     make ci
 
-On a clean checkout of this work it took 19 minutes and passed. It runs the sign-off command's lock, design,
+On a clean checkout of this work it took 23 minutes and passed. It runs the sign-off command's lock, design,
 bench and mutants checks, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an open supply), an
