@@ -1,0 +1,54 @@
+# ============================================================================
+# own_checks.mk : scan shift, four-state reset and layout figures
+# ============================================================================
+
+# The fragment is read ahead of the main targets, so it hands back the
+# default goal as it found it.
+OWN_CHECKS_GOAL    := $(.DEFAULT_GOAL)
+
+CHECKS_DIR          = build/checks
+SIMULATE            = tools/simulate.sh
+NETLIST            ?= $(LAYOUT_DIR)/6_final.v
+DEF                ?= $(LAYOUT_DIR)/6_final.def
+FOUR_STATE_NETLIST ?= $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS_FILE) \
+	  --platform $(PLATFORM_DIR) --simulate $(SIMULATE) --out $(CHECKS_DIR)/scan
+
+# ----------------------------------------------------------------------------
+# Unknown values after reset
+# ----------------------------------------------------------------------------
+four-state:
+	$(PYTHON) scripts/four_state.py --platform $(PLATFORM_DIR) --simulate $(SIMULATE) \
+	  --out $(CHECKS_DIR)/four_state/rtl
+
+four-state-netlist:
+	$(PYTHON) scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) --platform $(PLATFORM_DIR) \
+	  --simulate $(SIMULATE) --out $(CHECKS_DIR)/four_state/netlist
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+layout-figures:
+	$(PYTHON) scripts/layout_figures.py --def $(DEF) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --json $(CHECKS_DIR)/layout_figures.json
+
+# ----------------------------------------------------------------------------
+# Tests of the checks on good and bad inputs
+# ----------------------------------------------------------------------------
+test-own-checks:
+	FLOW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/own_checks
+
+# ----------------------------------------------------------------------------
+# All of them, on the final layout
+# ----------------------------------------------------------------------------
+own-checks: scan-shift four-state four-state-netlist layout-figures
+
+.PHONY: scan-shift four-state four-state-netlist layout-figures test-own-checks own-checks
+
+.DEFAULT_GOAL := $(OWN_CHECKS_GOAL)
