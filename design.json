@@ -73,7 +73,8 @@
       "+test=reset +case=delay_wrap",
       "+test=overrun +case=offset_minus +case2=delay_low",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=review +case=single_bin"
     ]
   },
   "spec": "doc/plan.rst",

@@ -111,7 +111,86 @@ written. The last column names the test or run that covers it.
      - Text corrected.
      - none needed
 
-2 Changes after the review
+2 Second review
+===============
+
+A second reading of the plan gave the four cases below. Each held for the
+plan as written, and each was run as a directed test on the RTL as it stood.
+The RTL already avoided R11 and R12, so no design change was made. R13 and
+R14 were settled in *Siskin-ACQ interface*, sections 5 and 6.1, and in the
+reference model. Where a test names a changed copy of the design, that copy
+was built once to see the test fail and is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - An ABORT five cycles after START leaves a 4.7 ns arm pulse that one
+       ``fe_clk`` edge samples. The drain ends before the synchronized pulse
+       writes a byte, which then starts the next snapshot and shifts it by
+       two samples. An ABORT in mid-capture does the same if the falling
+       acknowledgement reaches the core a cycle before the last write
+       pointer.
+     - serious
+     - None needed. The arm level falls only after the acknowledgement has
+       been seen high, and the acknowledgement trails the synchronized arm
+       level by one ``fe_clk`` edge. The plan's capture section now says so.
+     - bench run ``test=review``: ABORT five cycles after START at five
+       ``fe_clk`` phases and in mid-capture at three, each followed at once
+       by a capture checked against the model. A copy with the old hand-over
+       fails at phase 10, two quarter chips off. The mid-capture race needs
+       two synchronizers that resolve a cycle apart, which RTL simulation
+       never shows.
+   * - R12
+     - A 5 ns ``fe_rst_n`` pulse in mid-capture clears the read pointer at
+       once and the write pointer only on a later ``fe_clk`` edge. The core
+       reads stale bytes, and if the acknowledgement falls first, a waiting
+       START takes 11 of them into its snapshot.
+     - serious
+     - None needed. The read side stays in reset until a synchronizer shows
+       that the write side, which clears its pointer first, has left its own
+       reset. The interface gives the cycle in which a START stops meeting
+       a low ``fe_rst_n``.
+     - bench run ``test=review``: pulses at two places between ``fe_clk``
+       edges with the pointers away from 0, capture error, then a START
+       while the write side is still in reset, checked against the model,
+       and START with ``fe_rst_n`` rising one and two cycles later. A copy
+       that clears the write pointer one edge late and does not wait for it
+       fails both captures.
+   * - R13
+     - The reply to an ABORT was not defined, nor whether the RESULT of an
+       acquisition that ends as the ABORT arrives can follow its ACK.
+     - minor
+     - Specified. Every ABORT gets one ACK with its own tag. A RESULT with the
+       aborted flag precedes it only when the ABORT stopped an acquisition,
+       which it does up to cycle *c*\ :sub:`0` + 1,047, and no response of
+       the acquisition follows the ACK.
+     - bench run ``test=review``: ABORT with tag 8 in each of seven cycles
+       around the end of a tag-7 acquisition, one RESULT, the ACK, then no
+       response for 200 cycles. A copy that also aborts in the last cycle
+       fails. Model test ``test_abort_responses``.
+   * - R14
+     - A core reset in mid-packet leaves both streams without a packet
+       boundary. A sender that is not reset sends the last CODE_LOAD data
+       beat, which the parser takes as a header, and a RESULT cut after two
+       beats has no ``tlast``.
+     - minor
+     - Integration rule: both stream partners return to a packet boundary
+       whenever ``rst_n`` is asserted, and the first beat after it is a
+       header. The testbench's driver and monitor keep it, and a port check
+       fails any beat that breaks it.
+     - bench run ``test=review``: ``rst_n`` after 63 of 64 data beats and
+       after two RESULT beats, a header offered in the first cycle after
+       each reset and answered. Every run checks the rule at the request
+       port. Model test ``test_request_packets_after_reset``.
+
+3 Changes after the review
 ==========================
 
 The changes below alter the reviewed plan. They have not yet had a review of

@@ -75,12 +75,17 @@ domain no later than the eighth rising edge of ``fe_clk`` after the START
 packet's last beat transfers, so a source that starts sending on that edge or
 later loses no byte. Bytes offered while capture is not armed, while either
 reset is asserted, or after the 8,192nd byte of the capture, are dropped.
+A byte offered on or before the first rising edge of ``fe_clk`` after that
+transfer never enters the snapshot. This rule and the deadline of the eighth
+edge also hold for a START that follows an ABORT or a front-end reset at once.
 
 3 Packets
 =========
 
 Every packet on either stream is a whole number of 64-bit beats, and its last
-beat has ``tlast`` high. The first beat is the header, laid out as below.
+beat has ``tlast`` high. The first beat is the header, laid out as below. A
+core reset ends the packets in flight on both streams, and the next beat on
+either stream is a header (section 6.1).
 
 ==========  =====================================
 Bits        Field
@@ -118,8 +123,9 @@ peak-to-mean power ratio that declares a detection, in units of 1/256.
 -------------
 
 Every request gets exactly one response packet, sent after its last beat has
-transferred. START gets its response when the acquisition ends. The response
-opcodes are below.
+transferred. START gets its response when the acquisition ends. ACK, STATUS
+and ERROR carry the tag of their own request, and RESULT the tag of its START.
+The response opcodes are below.
 
 ======  ==========  ======  ======================================
 Code    Name        Beats   Sent for
@@ -270,25 +276,36 @@ not it was detected.
 Requests and events can meet on one resource. The outcome of each case is
 below.
 
-=================================================  ==========================================
-Case                                               Outcome
-=================================================  ==========================================
-CODE_LOAD or CONFIG while an acquisition runs      read to its end, refused BUSY, nothing changes
-START while an acquisition runs                    refused BUSY
-START with the configured slot not valid           refused SLOT_INVALID, capture stays unarmed
-START with reuse and no snapshot held              refused NO_SNAPSHOT
-CODE_LOAD into the configured slot, then START     the START uses the new code
-CODE_LOAD cut short or too long                    refused LENGTH, slot left invalid
-STATUS while an acquisition runs                   answered, the acquisition goes on
-ABORT while an acquisition runs                    RESULT with aborted set, then ACK
-ABORT while idle                                   ACK, nothing else
-Two responses ready in one cycle                   RESULT first, then the other
-``m_axis_tready`` low while a response waits       ``s_axis_tready`` low until it is taken
-Front-end reset while capture is armed             RESULT with capture error set
-CODE_LOAD, CONFIG or START during a RESULT         refused BUSY until its last beat is taken
-ABORT ending in the acquisition's last cycle       the RESULT, not marked aborted, then ACK
-START while ``fe_rst_n`` is low                    RESULT with capture error set
-=================================================  ==========================================
+========================================================  ==============================================
+Case                                                      Outcome
+========================================================  ==============================================
+CODE_LOAD or CONFIG while an acquisition runs             read to its end, refused BUSY, nothing changes
+START while an acquisition runs                           refused BUSY
+START with the configured slot not valid                  refused SLOT_INVALID, capture stays unarmed
+START with reuse and no snapshot held                     refused NO_SNAPSHOT
+CODE_LOAD into the configured slot, then START            the START uses the new code
+CODE_LOAD cut short or too long                           refused LENGTH, slot left invalid
+STATUS while an acquisition runs                          answered, the acquisition goes on
+ABORT while an acquisition runs                           RESULT with aborted set, then ACK
+ABORT while idle                                          ACK, nothing else
+Two responses ready in one cycle                          RESULT first, then the other
+``m_axis_tready`` low while a response waits              ``s_axis_tready`` low until it is taken
+Front-end reset while capture is armed                    RESULT with capture error set
+CODE_LOAD, CONFIG or START during a RESULT                refused BUSY until its last beat is taken
+ABORT in cycle *c*\ :sub:`0` + 1,048 or later             the RESULT, not marked aborted, then ACK
+START, ``fe_rst_n`` rising in *t*\ :sub:`s` + 2 or later  RESULT with capture error set
+START, ``fe_rst_n`` rising in *t*\ :sub:`s` + 1           captured as usual
+========================================================  ==============================================
+
+Here an ABORT is placed by the cycle in which its last beat transfers, a START
+transfers in cycle *t*\ :sub:`s` while ``fe_rst_n`` is low, and *c*\ :sub:`0`
+is as in section 4.1. Every ABORT is answered by exactly one ACK with its own
+tag. When it stops an acquisition, the RESULT of that acquisition with the
+aborted flag set leaves first. A host therefore knows that there was nothing
+to abort when no RESULT, or one without the aborted flag, precedes the ACK. No
+response of the acquisition follows the ACK. An acquisition that ends in the
+cycle in which the ABORT is parsed, by its last cycle or by a capture error,
+keeps its own RESULT.
 
 A CODE_LOAD clears its slot's valid flag when its header transfers, if it is
 not refused BUSY, and sets it only when exactly 64 data beats end with
@@ -323,8 +340,33 @@ Reset                     Outcome
 ========================  ===================================================
 
 A reset pulse of any length, even one shorter than a period of the other
-clock, empties the FIFO on both sides. After ``rst_n`` rises,
-``s_axis_tready`` stays low for at least the first three ``clk`` cycles and
-rises by the sixth, and a beat offered in those cycles simply waits. After
-``fe_rst_n`` rises, a byte offered in the first two ``fe_clk`` cycles is
-dropped. A response that was being sent when ``rst_n`` fell is not resumed.
+clock, empties the FIFO on both sides. The core side reads nothing until the
+front end has cleared its write pointer, so a START that follows a short
+``fe_rst_n`` pulse at once captures no byte written before the pulse. After
+``rst_n`` rises, ``s_axis_tready`` stays low for at least the first three
+``clk`` cycles and rises by the sixth, and a beat offered in those cycles
+simply waits. After ``fe_rst_n`` rises, a byte offered in the first two
+``fe_clk`` cycles is dropped.
+
+6.1 Stream partners
+-------------------
+
+A core reset drops the packets in flight on both streams, so each partner
+must return to a packet boundary whenever ``rst_n`` is asserted. The rules
+below apply to the host, or to whatever drives and takes the streams, and a
+partner that is not reset with the block must be told of ``rst_n``.
+
+==========  =================================================================
+Partner     Rule
+==========  =================================================================
+sender      abandons a request packet that the reset cut, even with only its
+            last beat left, and offers a header as its first beat after the
+            reset
+receiver    discards a response that the reset cut, which ends without
+            ``tlast`` and is not resumed, and takes the next beat as a header
+==========  =================================================================
+
+The block takes the first request beat after a core reset as a header. A
+sender that breaks the rule therefore has a data beat parsed as a request,
+for example the last beat of a cut CODE_LOAD, which is then refused or
+obeyed by whatever opcode its top byte happens to hold.

@@ -159,16 +159,23 @@ The front-end side registers ``fe_data`` and ``fe_valid``, and writes each
 valid byte into an asynchronous FIFO of eight bytes while its synchronized
 copy of the arm level is high. The core side reads the FIFO, packs 32 bytes
 into one snapshot word (byte *k* of the word in bits 8\ *k* + 7 : 8\ *k*) and
-writes words 0 to 255 in order. After the 8,192nd byte the arm level falls.
-The front end returns its synchronized arm level as an acknowledgement, and
-the core reads and discards bytes until the acknowledgement is low and the
-FIFO is empty. The next capture waits for that state, so no byte of one
-capture enters the next.
+writes words 0 to 255 in order. After the 8,192nd byte, or on an abort, the
+arm level falls, but only once the front end has acknowledged it. The
+acknowledgement is the front end's synchronized arm level one ``fe_clk`` edge
+later, so it falls a whole ``fe_clk`` period after the last possible FIFO
+write, and the write pointer always reaches the core first. The core reads
+and discards bytes until the acknowledgement is low and the FIFO is empty, and
+the next capture waits for that state. A START that is aborted at once still
+completes the handshake, so no byte of one capture enters the next.
 
 Each side's FIFO reset synchronizer is cleared asynchronously by both raw
 resets and released on its own clock, so that even a reset shorter than one
-``fe_clk`` period clears both pointers. A byte that finds the FIFO full is
-dropped and sets the sample overflow flag of the result.
+``fe_clk`` period clears both pointers. The write side clears its pointer on
+the first ``fe_clk`` edge of its reset, and the read side stays in reset until
+a synchronizer shows that the write side has left its own. The core therefore
+never compares its cleared read pointer with a stale write pointer. A byte
+that finds the FIFO full is dropped and sets the sample overflow flag of the
+result.
 
 5 Sideband filters
 ==================

@@ -35,7 +35,15 @@ BIN_PHASE_STEP = 1 << 18
 OFFSET_PHASE_STEP = 87381
 
 OP_CONFIG = 0x02
+OP_ABORT = 0x05
+OP_ACK = 0x80
 OP_RESULT = 0x81
+
+FLAG_ABORTED = 1 << 1
+
+# An ABORT that transfers later than three cycles before the RESULT header
+# finds the acquisition finished.
+ABORT_LAST_LEAD = 3
 
 
 # ============================================================================
@@ -467,6 +475,44 @@ def cycle_counters(bin_count, lanes=PKG.lanes):
     search = bin_count * (12 * stage + 16)
     correlation = 17 + 4 * 255 + 13
     return preparation, search, correlation
+
+
+def ack_beat(tag, opcode):
+    return (OP_ACK << 56) | ((tag & 0xFF) << 48) | ((opcode & 0xFF) << 40)
+
+
+def abort_responses(abort_tag, abort_cycle, result=None, result_cycle=None):
+    """Response packets, in order, to an ABORT whose last beat transfers in
+    abort_cycle. result holds the five RESULT beats of the acquisition that
+    is running, and result_cycle the cycle in which its header is offered;
+    both are None while idle."""
+    ack = [ack_beat(abort_tag, OP_ABORT)]
+    if result is None:
+        return [ack]
+    if abort_cycle <= result_cycle - ABORT_LAST_LEAD:
+        result = [(result[0] & (0xFFFF << 48)) | FLAG_ABORTED, 0, 0, 0, 0]
+    return [list(result), ack]
+
+
+def capture_fails(start_cycle, rise_cycle):
+    """A START that transfers in start_cycle while fe_rst_n is low ends with a
+    capture error unless fe_rst_n rises in the next cycle."""
+    return rise_cycle is not None and rise_cycle - start_cycle >= 2
+
+
+def request_packets(beats, resets=()):
+    """Request packets as the block parses (data, last) beats. A core reset
+    before beat i drops the packet in progress, and beat i is a header."""
+    packets = []
+    current = []
+    for index, (data, last) in enumerate(beats):
+        if index in resets:
+            current = []
+        current.append(data)
+        if last:
+            packets.append(current)
+            current = []
+    return packets
 
 
 # ============================================================================

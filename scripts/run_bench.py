@@ -51,11 +51,15 @@ def run_name(entry):
     return ",".join(word.lstrip("+") for word in entry.split())
 
 
-def build(design, bench):
+def build(design, bench, swaps):
     sources = [ROOT / name for name in design["files"]]
     sources += sorted((ROOT / "sim" / "cells").glob("*.sv"))
     sources += [ROOT / name for name in bench["files"]]
-    missing = [str(path.relative_to(ROOT)) for path in sources if not path.is_file()]
+    for name, copy in swaps.items():
+        if ROOT / name not in sources:
+            fail(f"--swap names {name}, which is not a bench source")
+        sources[sources.index(ROOT / name)] = Path(os.path.abspath(copy))
+    missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         fail("missing " + " ".join(missing))
     sources.insert(len(design["files"]), corrected_ram())
@@ -101,7 +105,14 @@ def main():
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds allowed for one run")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
     parser.add_argument("--data", default="", help="run from this folder, which holds its own tests/cases")
+    parser.add_argument("--build", default="", help="build folder, build/tb by default")
+    parser.add_argument("--swap", action="append", default=[], metavar="FILE=COPY",
+                        help="build with COPY in place of the source FILE, to see a check fail on a changed design")
     args = parser.parse_args()
+
+    global BUILD
+    if args.build:
+        BUILD = Path(os.path.abspath(args.build))
 
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
@@ -111,7 +122,8 @@ def main():
         if not (workdir / folder).is_dir():
             fail(f"missing {workdir / folder}")
     (BUILD / "logs").mkdir(parents=True, exist_ok=True)
-    binary = build(design, bench)
+    swaps = dict(item.split("=", 1) for item in args.swap)
+    binary = build(design, bench, swaps)
 
     passed = 0
     failed = 0

@@ -106,6 +106,7 @@ interface acq_bench_if;
   logic [63:0] request_data   = '0;
   logic        request_valid  = 1'b0;
   logic        request_last   = 1'b0;
+  bit          request_header = 1'b0;
   event        apply;
 
   always @(apply) begin : port_writes
@@ -171,6 +172,9 @@ interface acq_bench_if;
   real         beat_time        = 0.0;
   logic        seen_m_tvalid    = 1'b0;
   logic [63:0] seen_m_tdata     = '0;
+  int          sink_budget      = -1;
+  int          cut_responses    = 0;
+  bit          request_open     = 1'b0;
 
   function automatic int response_length(logic [7:0] opcode);
     case (opcode)
@@ -197,10 +201,17 @@ interface acq_bench_if;
         if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b during core reset", s_axis_tready));
         if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b during core reset", m_axis_tvalid));
       end
+      // A reset ends both streams at a packet boundary. A response cut
+      // after some beats has no tlast and is dropped.
+      if (building.length > 0) begin
+        cut_responses++;
+        note($sformatf("response %h cut after %0d beats by a core reset", building.beat[0], building.length));
+      end
       building.length = 0;
       building_offered = 1'b0;
       prev_waiting = 1'b0;
       ready_low_run = 0;
+      request_open = 1'b0;
     end else begin
       // R6: control outputs known from the end of reset on
       if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast})) begin
@@ -249,6 +260,7 @@ interface acq_bench_if;
         building_offered = 1'b1;
       end
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        if (sink_budget > 0) sink_budget--;
         if (building.length < RESULT_BEATS) building.beat[building.length] = m_axis_tdata;
         building.length++;
         if (building.length == 1 && response_length(m_axis_tdata[63:56]) == 0) begin
@@ -278,14 +290,24 @@ interface acq_bench_if;
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
       if (rst_n !== 1'b1) fail("request beat taken during core reset");
       if (first_take == 0) first_take = edges_out_reset;
+      // the first beat after a reset or a tlast must be the driver's header
+      if (request_open && request_header) fail("request header taken inside an open packet");
+      if (!request_open && !request_header) fail("request beat taken as a header that the driver sent as data");
+      request_open = (s_axis_tlast !== 1'b1);
       beats_in++;
       beat_cycle = cycle;
       beat_time = $realtime;
     end
   end
 
+  // A sink budget of zero or more takes that many beats and then holds
+  // m_axis_tready low.
   always @(negedge clk) begin : sink_ready
-    m_axis_tready = ($urandom_range(99) < sink_percent);
+    if (sink_budget >= 0) begin
+      m_axis_tready = (sink_budget > 0);
+    end else begin
+      m_axis_tready = ($urandom_range(99) < sink_percent);
+    end
   end
 
   // ==========================================================================
@@ -301,12 +323,17 @@ interface acq_bench_if;
   real        fe_seen_time  = 0.0;
   longint     fe_last_cycle = 0;
   bit         fe_done       = 1'b0;
+  longint     fe_edges      = 0;
+  int         fast_after    = -1;
+  real        fast_period   = 1.5;
 
   // Byte k of a stream is sampled on edge fe_first_edge + k counted after
   // the START transfer, so the first byte meets the arming deadline exactly
-  // when fe_first_edge is 8.
+  // when fe_first_edge is 8. With fast_after set, the clock changes to
+  // fast_period once that many bytes of the stream have been offered.
   always @(posedge fe_clk) begin : front_end_source
     fe_seen_time = $realtime;
+    fe_edges++;
     case (fe_mode)
       FE_IDLE: begin
         fe_valid <= 1'b0;
@@ -328,6 +355,7 @@ interface acq_bench_if;
         end
       end
       FE_STREAM: begin
+        if (fe_index == fast_after) fe_period = fast_period;
         if (fe_index < SNAPSHOT_BYTES) begin
           fe_valid <= 1'b1;
           fe_data <= stream[fe_index];

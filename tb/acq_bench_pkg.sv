@@ -27,6 +27,9 @@ package acq_bench_pkg;
   localparam int T_ARM       = 2;
   localparam int ARM_EDGES   = 8;
 
+  // front-end clock of the specification, in ns
+  localparam real FE_PERIOD = 15.258;
+
   // limits of the specification
   localparam int BIN_LANE_LIMIT     = 54000;
   localparam int CORR_LATENCY_LIMIT = 13;

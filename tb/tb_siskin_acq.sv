@@ -116,6 +116,7 @@ module tb_siskin_acq;
           repeat ($urandom_range(3, 1)) @(negedge bus.clk);
         end
         bus.request_data = beats[index];
+        bus.request_header = (index == 0);
         bus.request_last = (index == beats.size() - 1);
         bus.request_valid = 1'b1;
         ->bus.apply;
@@ -534,6 +535,10 @@ module tb_siskin_acq;
     task automatic acquire(test_case c, bit reuse, int first_edge, fe_mode_t after, string what,
                            output response_t r);
       start_acquisition(c, reuse, first_edge, after);
+      finish_acquisition(c, reuse, first_edge, what, r);
+    endtask
+
+    task automatic finish_acquisition(test_case c, bit reuse, int first_edge, string what, output response_t r);
       next_response(r, acquisition_timeout(c.bin_count(), reuse, first_edge), what);
       check_result(r, c, acquisition_tag, acquisition_start, reuse, what);
       foreach (held_snap[i]) held_snap[i] = c.snap[i];
@@ -553,6 +558,10 @@ module tb_siskin_acq;
     task automatic expect_short_result(logic [7:0] tag, logic [4:0] flags, string what);
       response_t r;
       next_response(r, 4000, what);
+      check_short_result(r, tag, flags, what);
+    endtask
+
+    function automatic void check_short_result(response_t r, logic [7:0] tag, logic [4:0] flags, string what);
       if (r.length == 0) return;
       if (r.length != RESULT_BEATS || r.beat[0] !== result_header(tag, flags)) begin
         bus.fail($sformatf("%s: expected RESULT %h, got %h (%0d beats)", what, result_header(tag, flags),
@@ -562,7 +571,7 @@ module tb_siskin_acq;
       for (int b = 1; b < RESULT_BEATS; b++) begin
         if (r.beat[b] !== 64'd0) bus.fail($sformatf("%s: RESULT beat %0d is %h, expected 0", what, b, r.beat[b]));
       end
-    endtask
+    endfunction
 
     task automatic abort_acquisition(string what);
       logic [7:0] tag;
@@ -583,6 +592,7 @@ module tb_siskin_acq;
       tag = new_tag();
       to_falling_edge();
       bus.request_data = header(OP_STATUS, tag, 48'd0);
+      bus.request_header = 1'b1;
       bus.request_last = 1'b1;
       bus.request_valid = 1'b1;
       ->bus.apply;
@@ -1199,6 +1209,290 @@ module tb_siskin_acq;
     endtask
 
     // ========================================================================
+    // Test: capture hand-over, reset pulses, late aborts and stream resets
+    // ========================================================================
+    // Bytes keep arriving up to the START. The stream switches to a 1.5 ns
+    // fe_clk after its first 16 bytes to keep the run short, since the
+    // hazards lie in the arming and not in the bulk of the capture. The
+    // core still reads faster than that, so the FIFO never fills.
+    task automatic start_checked(test_case c);
+      keep_bytes = 1'b1;
+      bus.fast_after = 16;
+      bus.fast_period = 1.5;
+      start_acquisition(c, 1'b0, ARM_EDGES, FE_IDLE);
+      keep_bytes = 1'b0;
+    endtask
+
+    task automatic finish_checked(test_case c, string what);
+      response_t r;
+      finish_acquisition(c, 1'b0, ARM_EDGES, what, r);
+      bus.fast_after = -1;
+    endtask
+
+    // sample overflow, with bytes arriving faster than the core reads them
+    task automatic review_overflow(test_case c);
+      response_t r;
+      bus.section("sample overflow with fe_clk faster than clk");
+      set_fe_period(0.5);
+      start_acquisition(c, 1'b0, 40, FE_JUNK);
+      next_response(r, acquisition_timeout(c.bin_count(), 1'b0, 40) + 20000, "overflow capture");
+      if (r.length != RESULT_BEATS || r.beat[0][63:48] !== {OP_RESULT, acquisition_tag} ||
+          r.beat[0][3:1] !== 3'b100 || r.beat[3] !== counters_word(c.bin_count())) begin
+        bus.fail($sformatf("overflow capture: RESULT %h / %h, expected the overflow flag alone and full counters",
+                           r.beat[0], r.beat[3]));
+      end
+      bus.fe_mode = FE_IDLE;
+      expected_state.snapshot = 1'b1;
+      check_status("snapshot held after the overflow", PHASE_IDLE);
+    endtask
+
+    // ABORT five cycles after START, with bytes on every fe_clk cycle. The
+    // arm level is high for about 4.7 ns from the START alone, so only some
+    // phases of fe_clk sample it: phases 10 and 12 always do, 0 and 4 never.
+    // The next START follows the ABORT's ACK at once, before the second
+    // fe_clk edge after the arming, where a late arm pulse would write a byte.
+    task automatic review_short_arming(test_case c);
+      int         phases [5] = '{0, 4, 8, 10, 12};
+      logic [7:0] tag;
+      longint     started;
+      bus.section("START, then ABORT five cycles later, at five phases of fe_clk");
+      foreach (phases[i]) begin
+        set_fe_period(FE_PERIOD);
+        bus.fe_mode = FE_JUNK;
+        @(posedge bus.fe_clk);
+        repeat (phases[i]) @(negedge bus.clk);
+        tag = new_tag();
+        send_one(header(OP_START, tag, 48'd0));
+        started = last_end_cycle;
+        acquisition_tag = tag;
+        held_valid = 1'b0;
+        expected_state.snapshot = 1'b0;
+        repeat (4) @(negedge bus.clk);
+        abort_acquisition($sformatf("ABORT 5 cycles after START, phase %0d", phases[i]));
+        if (last_end_cycle - started != 5) begin
+          bus.fail($sformatf("phase %0d: ABORT transferred %0d cycles after START", phases[i],
+                             last_end_cycle - started));
+        end
+        start_checked(c);
+        finish_checked(c, $sformatf("capture after START and ABORT at phase %0d", phases[i]));
+      end
+    endtask
+
+    // ABORT in mid-capture at three phases, next START at once
+    task automatic review_capture_abort(test_case c);
+      bus.section("ABORT in mid-capture at three phases of fe_clk");
+      for (int phase = 3; phase < 16; phase += 5) begin
+        set_fe_period(FE_PERIOD);
+        start_acquisition(c, 1'b0, ARM_EDGES, FE_JUNK);
+        wait (bus.fe_index >= 40);
+        @(posedge bus.fe_clk);
+        repeat (phase) @(negedge bus.clk);
+        abort_acquisition($sformatf("ABORT in mid-capture, phase %0d", phase));
+        start_checked(c);
+        finish_checked(c, $sformatf("capture after an ABORT in mid-capture at phase %0d", phase));
+      end
+    endtask
+
+    // A 5 ns fe_rst_n pulse between two fe_clk edges, with the FIFO pointers
+    // away from 0. The next START transfers before the write side leaves
+    // its reset on the second fe_clk edge after the pulse.
+    task automatic review_front_end_pulse(test_case c);
+      real    offsets [2] = '{0.5, 9.5};
+      longint pulse_edges;
+      longint edges_before;
+      bus.section("5 ns front-end reset in mid-capture, START at once");
+      foreach (offsets[i]) begin
+        set_fe_period(FE_PERIOD);
+        start_acquisition(c, 1'b0, ARM_EDGES, FE_JUNK);
+        wait (bus.fe_index >= 300 && bus.fe_index % 16 == 7);
+        @(posedge bus.fe_clk);
+        #(offsets[i]);
+        off_clock_edges();
+        drive_fe_rst_n(1'b0);
+        #(5.0);
+        off_clock_edges();
+        drive_fe_rst_n(1'b1);
+        pulse_edges = bus.fe_edges;
+        expect_short_result(acquisition_tag, FLAGS_CAPTURE,
+                            $sformatf("5 ns front-end reset %.1f ns after an fe_clk edge", offsets[i]));
+
+        start_checked(c);
+        edges_before = bus.fe_edges - pulse_edges - ((bus.fe_seen_time > last_end_time) ? 1 : 0);
+        if (edges_before >= 2) begin
+          bus.fail($sformatf("START came %0d fe_clk edges after the pulse, when the write side had left reset",
+                             edges_before));
+        end
+        finish_checked(c, $sformatf("capture after a 5 ns front-end reset %.1f ns after an edge", offsets[i]));
+      end
+
+      // fe_rst_n rises in cycle t_s + 2, then in cycle t_s + 1
+      bus.section("START against the rise of fe_rst_n");
+      set_fe_period(FE_PERIOD);
+      for (int late = 1; late >= 0; late--) begin
+        bus.fe_mode = FE_JUNK;
+        @(negedge bus.fe_clk);
+        off_clock_edges();
+        drive_fe_rst_n(1'b0);
+        repeat (3) @(posedge bus.fe_clk);
+        if (late) begin
+          start_acquisition(c, 1'b0, ARM_EDGES, FE_IDLE);
+          @(negedge bus.clk);
+        end else begin
+          start_checked(c);
+        end
+        off_clock_edges();
+        drive_fe_rst_n(1'b1);
+        if (bus.cycle + 1 - last_end_cycle != 1 + late) begin
+          bus.fail($sformatf("fe_rst_n rose in cycle t_s + %0d, meant + %0d", bus.cycle + 1 - last_end_cycle, 1 + late));
+        end
+        if (late) begin
+          expect_short_result(acquisition_tag, FLAGS_CAPTURE, "fe_rst_n rising in cycle t_s + 2");
+        end else begin
+          finish_checked(c, "fe_rst_n rising in cycle t_s + 1");
+        end
+      end
+    endtask
+
+    // ABORT with tag 8 at every cycle around the end of a tag-7 acquisition.
+    // An ABORT that transfers three or more cycles before the RESULT header
+    // aborts it. Either way one RESULT comes first, then the ACK, then nothing.
+    task automatic review_abort_race(test_case c);
+      response_t r;
+      longint    result_cycle;
+      longint    offset;
+      int        aborted;
+      int        finished;
+      string     what;
+      bus.section("ABORT around the end of an acquisition");
+      aborted = 0;
+      finished = 0;
+      for (int lead = -5; lead <= 1; lead++) begin
+        send_one(header(OP_START, 8'h07, 48'd1));
+        acquisition_start = last_end_cycle;
+        acquisition_tag = 8'h07;
+        result_cycle = last_end_cycle + T_ARM + T_PREPARE + longint'(c.bin_count()) * T_BIN + T_CORRELATE;
+        while (bus.cycle < result_cycle + lead - 1) @(negedge bus.clk);
+        send_one(header(OP_ABORT, 8'h08, 48'd0));
+        offset = last_end_cycle - result_cycle;
+        what = $sformatf("ABORT %0d cycles from the RESULT header", offset);
+
+        next_response(r, 200, what);
+        if (r.length == 0) return;
+        if (r.beat[0][63:56] == OP_RESULT && r.beat[0][1] === 1'b1) begin
+          aborted++;
+          check_short_result(r, 8'h07, FLAGS_ABORTED, what);
+          if (offset > -3) bus.fail($sformatf("%s: RESULT marked aborted", what));
+        end else begin
+          finished++;
+          check_result(r, c, 8'h07, acquisition_start, 1'b1, what);
+          if (offset <= -3) bus.fail($sformatf("%s: acquisition not aborted", what));
+        end
+        expect_ack(OP_ABORT, 8'h08, what);
+        expect_quiet(200, {what, ", after the ACK"});
+      end
+      if (aborted == 0 || finished == 0) begin
+        bus.fail($sformatf("ABORT window: %0d aborted, %0d finished, so it missed the end", aborted, finished));
+      end
+    endtask
+
+    // rst_n cuts a CODE_LOAD before its last data beat and a RESULT after
+    // two beats. Both partners restart at a packet boundary, and a header
+    // offered in the first cycle after the reset is answered.
+    task automatic review_stream_resets(test_case c);
+      logic [63:0] beats [$];
+      logic [63:0] code [CODE_BEATS];
+      logic [7:0]  tag;
+      longint      beats_before;
+      int          cut_before;
+      response_t   r;
+
+      bus.section("core reset after 63 of the 64 data beats of a CODE_LOAD");
+      code_of(c, code);
+      tag = new_tag();
+      beats.push_back(header(OP_CODE_LOAD, tag, 48'd1));
+      foreach (code[i]) beats.push_back(code[i]);
+      beats_before = bus.beats_in;
+      fork
+        send(beats);
+        begin
+          wait (bus.beats_in == beats_before + CODE_BEATS);
+          @(negedge bus.clk);
+          #(bus.clk_low * 0.3);
+          drive_rst_n(1'b0);
+          repeat (4) @(posedge bus.clk);
+          @(negedge bus.clk);
+          drive_rst_n(1'b1);
+        end
+      join
+      if (!last_cut) bus.fail("CODE_LOAD not cut by the reset");
+      if (bus.beats_in != beats_before + CODE_BEATS) begin
+        bus.fail($sformatf("%0d beats of the cut CODE_LOAD taken, expected %0d", bus.beats_in - beats_before, CODE_BEATS));
+      end
+      forget_state();
+      code_load(1'b1, code, "CODE_LOAD offered in the first cycle after the reset");
+      if (bus.first_take < 4 || bus.first_take > 6) begin
+        bus.fail($sformatf("CODE_LOAD header taken in cycle %0d after rst_n rose", bus.first_take));
+      end
+      check_status("slot 1 loaded after the cut load", PHASE_IDLE);
+
+      bus.section("core reset after two beats of a RESULT");
+      prepare_case(c);
+      start_acquisition(c, 1'b0, ARM_EDGES, FE_IDLE);
+      bus.fe_mode = FE_IDLE;
+      repeat (20) @(negedge bus.clk);
+      bus.sink_budget = 0;
+      tag = new_tag();
+      send_one(header(OP_ABORT, tag, 48'd0));
+      while (bus.seen_m_tvalid !== 1'b1) @(negedge bus.clk);
+      bus.sink_budget = 2;
+      while (bus.sink_budget > 0) @(negedge bus.clk);
+      repeat (3) @(negedge bus.clk);
+      if (bus.building.length != 2 || bus.m_axis_tvalid !== 1'b1 || bus.m_axis_tlast !== 1'b0) begin
+        bus.fail($sformatf("RESULT not held after two beats: %0d beats, tvalid %b tlast %b", bus.building.length,
+                           bus.m_axis_tvalid, bus.m_axis_tlast));
+      end
+      cut_before = bus.cut_responses;
+      #(bus.clk_low * 0.3);
+      drive_rst_n(1'b0);
+      repeat (4) @(posedge bus.clk);
+      @(negedge bus.clk);
+      drive_rst_n(1'b1);
+      bus.sink_budget = -1;
+      forget_state();
+      tag = new_tag();
+      send_one(header(OP_STATUS, tag, 48'd0));
+      if (bus.first_take < 4 || bus.first_take > 6) begin
+        bus.fail($sformatf("STATUS taken in cycle %0d after rst_n rose", bus.first_take));
+      end
+      if (bus.cut_responses != cut_before + 1) begin
+        bus.fail($sformatf("%0d responses cut by the reset, expected 1", bus.cut_responses - cut_before));
+      end
+      next_response(r, 64, "STATUS offered in the first cycle after the reset");
+      if (r.length != 0 && (r.beat[0][63:56] != OP_STATE || r.beat[0][55:48] != tag ||
+                            state_from_word(r.beat[0]) !== STATE_RESET)) begin
+        bus.fail($sformatf("first response after the cut RESULT is %h, expected STATUS of the reset state", r.beat[0]));
+      end
+      expect_quiet(100, "after the cut RESULT");
+    endtask
+
+    task automatic test_review();
+      test_case c;
+      c = case_argument("case");
+      if (c == null) return;
+      bus.cycle_limit = 12 * acquisition_timeout(c.bin_count(), 1'b0, ARM_EDGES) +
+                        8 * acquisition_timeout(c.bin_count(), 1'b1, 0) + 100000;
+      power_up_reset();
+      prepare_case(c);
+      review_overflow(c);
+      review_short_arming(c);
+      review_capture_abort(c);
+      review_front_end_pulse(c);
+      review_abort_race(c);
+      review_stream_resets(c);
+      check_status("end of review test", PHASE_IDLE);
+    endtask
+
+    // ========================================================================
     // Test: random requests against a reference of the packet rules
     // ========================================================================
 
@@ -1446,6 +1740,7 @@ module tb_siskin_acq;
         "backpressure": test_backpressure();
         "reset":        test_reset();
         "overrun":      test_overrun();
+        "review":       test_review();
         "random":       test_random();
         default:        bus.fail($sformatf("unknown test '%s'", bus.test_name));
       endcase

@@ -216,6 +216,34 @@ def test_packets():
     assert model.cycle_counters(41) == (23680, 41 * 12688, 1050)
 
 
+def test_abort_responses():
+    result = [(model.OP_RESULT << 56) | (7 << 48) | 1, 11, 12, 13, 14]
+    ack = model.ack_beat(8, model.OP_ABORT)
+    assert ack == 0x8008050000000000
+    assert model.abort_responses(8, 100) == [[ack]]
+    aborted = [(model.OP_RESULT << 56) | (7 << 48) | model.FLAG_ABORTED, 0, 0, 0, 0]
+    for offset in range(-6, 3):
+        packets = model.abort_responses(8, 1000 + offset, result, 1000)
+        assert packets[-1] == [ack] and len(packets) == 2
+        assert packets[0] == (aborted if offset <= -3 else result)
+
+
+def test_capture_fails():
+    assert model.capture_fails(50, 52)
+    assert model.capture_fails(50, 90)
+    assert not model.capture_fails(50, 51)
+    assert not model.capture_fails(50, None)
+
+
+def test_request_packets_after_reset():
+    load = [(0x0100 << 48, False)] + [(i, i == 63) for i in range(64)]
+    assert model.request_packets(load) == [[0x0100 << 48] + list(range(64))]
+    # a sender that goes on after a reset has its last data beat taken as a header
+    assert model.request_packets(load, resets={64}) == [[63]]
+    restarted = load[:64] + load
+    assert model.request_packets(restarted, resets={64}) == [[0x0100 << 48] + list(range(64))]
+
+
 # ============================================================================
 # Peak and tie rules
 # ============================================================================

@@ -81,6 +81,8 @@ CASES = [
     Case("replica_line", 6000, 250, 45, 25, -1, 3,
          "code with a line at replica bins 33 and -33, real part about -186, clamps to -127",
          line=(124, 92), want=dict(detected=1, best_bin=1, coarse_delay=1500, refined_delay=6000)),
+    Case("single_bin", 2222, 0, 45, 26, 0, 1, "one bin, for short acquisitions in the capture and abort timing tests",
+         want=dict(detected=1, best_bin=0, coarse_delay=556, refined_delay=2222, offset=0)),
     Case("workload", 6543, -4700, 45, 22, -20, 41, "workload, 41 bins from -5 kHz to +5 kHz",
          want=dict(detected=1, best_bin=-19, refined_delay=6543)),
     Case("workload_bins2", 6543, -4700, 45, 22, -20, 2, "workload snapshot searched over 2 bins",
