@@ -29,6 +29,10 @@ endef
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# The flow calls the procedures of this file where a step uses the layout
+# tool's own commands.
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # run_layout LOG SCRIPT [VARIABLE=VALUE..]
 define run_layout
 	mkdir -p $(LOG_DIR)
