@@ -6,8 +6,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+
 include flow/config.mk
 include tools/tools.mk
+include scripts/own_checks.mk
 
 PYTHON            ?= python3
 export FLOW_SCRIPTS = flow
@@ -84,7 +87,7 @@ $(LAYOUT_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/port_registers.tcl \
 	  flow/checks.tcl -- \
 	  $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_WALL) $(MACRO_CODE) $(PORT_REGION_WIDTH) \
-	  $(MACRO_CHANNEL) $(MACRO_BACK_GAP) $(MACRO_EAST_AREA) $(MACRO_HALO) $(TAP_DISTANCE) \
+	  $(MACRO_CHANNEL) $(MACRO_CHANNEL_MOUTH) $(MACRO_BACK_GAP) $(MACRO_EAST_AREA) $(MACRO_HALO) $(TAP_DISTANCE) \
 	  $(WEST_PINS) $(EAST_PINS) $(PIN_LAYERS) $(SUPPLY_PIN_LAYER) $(SLOW_LIB_FILES)
 
 $(FLOORPLAN_DB): $(LAYOUT_DIR)/2_floorplan.stamp $(SYNTH_NETLIST)
@@ -139,6 +142,67 @@ place: $(PLACED_DB) $(PICTURE) $(foreach mode,func shift,$(LAYOUT_DIR)/reports/3
 	  head -4 $(LAYOUT_DIR)/reports/3_3_place$${mode}_summary.txt; done
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+CTS_DB              = $(LAYOUT_DIR)/4_cts.odb
+
+$(LAYOUT_DIR)/4_cts.stamp: $(PLACED_DB) FORCE
+	@$(STAMP) $@ $(PLACED_DB) constraints flow/load.tcl flow/cts.tcl flow/reports.tcl \
+	  flow/checks.tcl -- $(FAST_LIB_FILES) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW_PS) \
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+
+$(CTS_DB): $(LAYOUT_DIR)/4_cts.stamp $(PLACED_DB)
+	$(call run_layout,4_cts,flow/cts.tcl,BOTH_CORNERS=1)
+
+cts: $(CTS_DB)
+	head -6 $(LAYOUT_DIR)/reports/4_cts_summary.txt
+
+# ============================================================================
+# Routing
+# ============================================================================
+ROUTED_DB           = $(LAYOUT_DIR)/5_2_route.odb
+
+$(LAYOUT_DIR)/5_route.stamp: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) constraints flow/load.tcl flow/route.tcl flow/reports.tcl \
+	  flow/checks.tcl $(LAYOUT_HOOKS) -- $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) \
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+
+$(ROUTED_DB): $(LAYOUT_DIR)/5_route.stamp $(CTS_DB)
+	$(call run_layout,5_route,flow/route.tcl,BOTH_CORNERS=1 CLOCK_TREE_BUILT=1)
+
+route: $(ROUTED_DB)
+	head -6 $(LAYOUT_DIR)/reports/5_1_grt_summary.txt
+
+# ============================================================================
+# Routed repair, fill, views and GDS
+# ============================================================================
+FINAL_DB            = $(LAYOUT_DIR)/6_final.odb
+FINAL_DEF           = $(LAYOUT_DIR)/6_final.def
+FINAL_GDS           = $(LAYOUT_DIR)/6_final.gds
+FINAL_PICTURE       = $(LAYOUT_DIR)/6_final.png
+CELL_GDS            = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/6_final.stamp: $(ROUTED_DB) FORCE
+	@$(STAMP) $@ $(ROUTED_DB) constraints flow/load.tcl flow/final.tcl flow/reports.tcl \
+	  flow/checks.tcl $(LAYOUT_HOOKS) -- $(ROUTED_SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) $(FILL_CELLS)
+
+$(FINAL_DB): $(LAYOUT_DIR)/6_final.stamp $(ROUTED_DB)
+	$(call run_layout,6_final,flow/final.tcl,BOTH_CORNERS=1 CLOCK_TREE_BUILT=1)
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	klayout -zz -rd def=$(FINAL_DEF) -rd gds=$@ -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
+	  -rd cells="$(CELL_GDS)" -rd boxes="$(MACRO_NAMES)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/gds.py \
+	  > $(LOG_DIR)/6_gds.log 2>&1 || (tail -n 20 $(LOG_DIR)/6_gds.log; exit 1)
+
+$(FINAL_PICTURE): $(FINAL_DB)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/picture.tcl \
+	  > $(LOG_DIR)/6_picture.log 2>&1 || (tail -n 20 $(LOG_DIR)/6_picture.log; exit 1)
+
+final: $(FINAL_GDS) $(FINAL_PICTURE)
+	head -8 $(LAYOUT_DIR)/reports/6_final_summary.txt
+
+# ============================================================================
 # Equivalence of the stitched netlist
 # ============================================================================
 $(EQUIV_DIR)/equivalence.stamp: $(GLOBAL_DB) FORCE
@@ -178,8 +242,20 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) test-flow
 
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# Four jobs keep the whole run within the machine's memory at this size.
+SIGNOFF_JOBS        = 4
+
+signoff: $(FINAL_GDS) $(FINAL_PICTURE)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: all synth unit-counts floorplan place-global place equivalence check-floorplan \
-        test-flow place-ci early ci clean-flow run-layout-script
+.PHONY: all synth unit-counts floorplan place-global place cts route final equivalence check-floorplan \
+        test-flow place-ci early ci signoff clean-flow run-layout-script

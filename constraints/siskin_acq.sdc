@@ -133,6 +133,12 @@ if {$timing_mode eq "flow"} {
     # the registers it reaches, so the pairing with the other clock is cut.
     set_false_path -from [get_clocks clk]    -through $static_inputs -to [get_clocks fe_clk]
     set_false_path -from [get_clocks fe_clk] -through $static_inputs -to [get_clocks clk]
+
+    # Both sign-off modes hold scan_en and test_mode by case analysis, so no
+    # mode has a setup path from them. The flow keeps their hold paths, and
+    # leaves their setup untimed rather than close a 16,000-pin enable tree
+    # and the reset bypass at the function period.
+    set_false_path -setup -from $static_inputs
 }
 
 # ============================================================================

@@ -59,7 +59,8 @@ export CORE_MARGIN           = 2.16
 export PLACED_UTIL_MIN       = 0.40
 export PLACED_UTIL_MAX       = 0.52
 
-export MACRO_CHANNEL         = 20.0
+export MACRO_CHANNEL         = 24.0
+export MACRO_CHANNEL_MOUTH   = 16.2
 export MACRO_BACK_GAP        = 2.0
 export MACRO_EAST_AREA       = 30.0
 export MACRO_HALO            = 1.0
@@ -100,3 +101,27 @@ export SCAN_NO_END_PATTERN   = *.stage1_q*
 export PLACE_DENSITY         = 0.60
 export SPARE_GROUPS          = 24
 export SETUP_TARGET_PS       = -47
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# LVT buffers, the flops' own flavor. Skew stays under the 30 ps that the
+# specification allows between port registers and their mean arrival.
+export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW_PS       = 30
+export SETUP_MARGIN_PS       = 10
+export HOLD_MARGIN_PS        = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export ROUTE_ADJUST_M2       = 0.50
+export ROUTE_ADJUST_M3       = 0.30
+export ROUTE_ADJUST_UPPER    = 0.15
+export ROUTED_SETUP_MARGIN_PS = 5
+export ROUTED_HOLD_MARGIN_PS = 5
+# Fill and decap of each flavor, since a gap takes the implant of its
+# neighbours
+FILL_KINDS                   = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS            = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_KINDS)))

@@ -59,6 +59,7 @@ foreach item $wall {
 set x [expr {$core_urx - $::env(MACRO_EAST_AREA) - $wall_width}]
 set previous ""
 set back_gaps {}
+set channels {}
 foreach item $wall {
   lassign $item inst orient
   set master [$inst getMaster]
@@ -66,6 +67,7 @@ foreach item $wall {
   set height [expr {[$master getHeight] / double($dbu)}]
 
   if {$previous eq "MY" && $orient eq "R0"} {
+    set channel_start $x
     set x [expr {$x + $::env(MACRO_CHANNEL)}]
   } elseif {$previous eq "R0" && $orient eq "MY"} {
     set gap_start $x
@@ -75,6 +77,9 @@ foreach item $wall {
   set y [expr {floor(($core_ury - $height) / $y_grid) * $y_grid}]
   if {$previous eq "R0" && $orient eq "MY"} {
     lappend back_gaps [list $gap_start $y $x [expr {$y + $height}]]
+  }
+  if {$previous eq "MY" && $orient eq "R0"} {
+    lappend channels [list $channel_start [expr {$y + $::env(MACRO_CHANNEL_MOUTH)}] $x $core_ury]
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -100,4 +105,12 @@ $inst setPlacementStatus FIRM
 # is closed to placement.
 foreach gap $back_gaps {
   create_blockage -region $gap
+}
+
+# A channel carries the pins of the two memories that face it, over a
+# thousand nets, so global placement fills only its mouth. Filled to the
+# top, the channels overflowed in global routing by up to 55%. The blockage
+# is soft, because the taps of the channel rows lie under it.
+foreach channel $channels {
+  create_blockage -region $channel -soft
 }

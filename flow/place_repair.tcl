@@ -13,6 +13,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Every switching port gets its own buffer, so the outside load and drive
+# stay off the internal nets.
+buffer_ports
+
 # Ports under case analysis keep all their loads unless -case_ports is
 # given, and the sign-off modes hold scan_en and test_mode so.
 repair_design -case_ports

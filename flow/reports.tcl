@@ -131,6 +131,8 @@ set summary [open $report_dir/${step}_summary.txt w]
 puts $summary [format "%-28s %10.1f ps" "setup WNS (SS)" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts $summary [format "%-28s %10.1f ps" "setup TNS (SS)" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $summary [format "%-28s %10d" "failing endpoints" $failing]
+puts $summary [format "%-28s %10.1f ps" "hold WNS" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts $summary [format "%-28s %10.1f ps" "hold TNS" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 set target $::env(SETUP_TARGET_PS)
 puts $summary [format "%-28s %10.1f ps, %s" "placement target" $target \
   [expr {[sta::worst_slack_cmd max] * 1e12 >= $target ? "met" : "missed"}]]
