@@ -157,7 +157,15 @@ if {$timing_mode eq "shift"} {
     # m_axis_tvalid low. Their release is retimed by the synchronizers, so
     # each path is bounded by one core period and has no hold check.
     set_max_delay 943 -ignore_clock_latency -from $raw_resets
-    set_false_path -hold -from $raw_resets
+    if {$timing_mode eq "func"} {
+        set_false_path -hold -from $raw_resets
+    } else {
+        # flow only: the removal checks of mode shift, where test_mode
+        # bypasses the synchronizers and fe_rst_n, timed on the short fe_clk
+        # tree, reaches registers of the long clk tree
+        set_input_delay {*}$core_outside  -min 0 [get_ports rst_n]
+        set_input_delay {*}$front_outside -min 0 [get_ports fe_rst_n]
+    }
 }
 
 # ============================================================================
