@@ -189,12 +189,18 @@ $(LAYOUT_DIR)/6_final.stamp: $(ROUTED_DB) FORCE
 $(FINAL_DB): $(LAYOUT_DIR)/6_final.stamp $(ROUTED_DB)
 	$(call run_layout,6_final,flow/final.tcl,BOTH_CORNERS=1 CLOCK_TREE_BUILT=1)
 
-$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+$(LAYOUT_DIR)/6_gds.stamp: $(FINAL_DB) FORCE
+	@$(STAMP) $@ $(FINAL_DEF) flow/gds.py -- $(CELL_GDS) $(MACRO_NAMES)
+
+$(FINAL_GDS): $(LAYOUT_DIR)/6_gds.stamp $(FINAL_DB)
 	klayout -zz -rd def=$(FINAL_DEF) -rd gds=$@ -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
 	  -rd cells="$(CELL_GDS)" -rd boxes="$(MACRO_NAMES)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/gds.py \
 	  > $(LOG_DIR)/6_gds.log 2>&1 || (tail -n 20 $(LOG_DIR)/6_gds.log; exit 1)
 
-$(FINAL_PICTURE): $(FINAL_DB)
+$(LAYOUT_DIR)/6_picture.stamp: $(FINAL_DB) FORCE
+	@$(STAMP) $@ $(FINAL_DEF) flow/picture.tcl
+
+$(FINAL_PICTURE): $(LAYOUT_DIR)/6_picture.stamp $(FINAL_DB)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/picture.tcl \
 	  > $(LOG_DIR)/6_picture.log 2>&1 || (tail -n 20 $(LOG_DIR)/6_picture.log; exit 1)
@@ -232,7 +238,7 @@ place-ci: $(GLOBAL_DB)
 early: $(GLOBAL_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DEF) --out $(FLOW_DIR)/signoff_early -j $(NUM_CORES)
 
-SIGNOFF_CI_CHECKS   = lock,design,bench,mutants
+SIGNOFF_CI_CHECKS   = lock,design,bench,mutants,coverage
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(FLOW_DIR)/signoff_ci -j $(NUM_CORES)
@@ -241,6 +247,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-flow
+	CHECK_FIGURES_DEF=$(GLOBAL_DEF) $(MAKE) test-own-checks
 
 # ============================================================================
 # Whole sign-off

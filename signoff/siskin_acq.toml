@@ -5,10 +5,14 @@
 include = "signoff/siskin_acq.limits.toml"
 design  = "design.json"
 
+# The flow's build folder; -D flow=FOLDER judges another build of it.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/synth/synth.v"
+def   = "$flow/6_final.def"
+gds   = "$flow/6_final.gds"
 
 # ============================================================================
 # Modes
