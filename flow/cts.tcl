@@ -39,8 +39,10 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # ----------------------------------------------------------------------------
 # Memories onto the register tree
 # ----------------------------------------------------------------------------
-# Each memory takes the leaf net whose driver is nearest to its clock pin,
-# among the leaves that drive registers only.
+# Each memory gets its own buffer, a copy of the leaf buffer nearest to its
+# clock pin, on that leaf's input net. The memory then sees the registers'
+# latency, and the leaf keeps its load: hung on the leaf net itself, the
+# memory's pin slowed the clock edge of its 25 registers to 138 ps.
 proc leaf_nets {root_name} {
   set leaves {}
   set pending [list [[ord::get_db_block] findNet $root_name]]
@@ -74,29 +76,42 @@ proc leaf_nets {root_name} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
   return {}
 }
 
+proc signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      continue
+    }
+    if {$output == [$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no such pin"
+}
+
+set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
   if {![dict exists $leaves $root_name]} {
     dict set leaves $root_name [leaf_nets $root_name]
   }
-  lassign [[$iterm getInst] getLocation] macro_x macro_y
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best {}
   set best_distance 0
   foreach net [dict get $leaves $root_name] {
-    lassign [driver_location $net] x y
+    lassign [[driver_of $net] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -106,10 +121,23 @@ foreach entry $macro_clock_pins {
   if {$best eq ""} {
     error "cts: no register leaf of $root_name for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %-22s on %-28s %6.1f um from its driver" [[$iterm getInst] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  set leaf_buffer [driver_of $best]
+  set parent [[signal_iterm $leaf_buffer 0] getNet]
+  set name [string map {. _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_${name}]
+  set net [odb::dbNet_create $block clknet_${name}]
+  $net setSigType CLOCK
+  [signal_iterm $buffer 0] connect $parent
+  [signal_iterm $buffer 1] connect $net
+  $iterm connect $net
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation [expr {($x + $pin_x) / 2}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-22s on %-28s beside %s, %6.1f um away" [[$iterm getInst] getName] \
+    [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree
