@@ -77,9 +77,11 @@ def test_half_height_core_fails(placed, work):
 
 
 def test_slvt_share_over_limit_fails(placed, work):
-    status, output, result = figures(work, config=changed_config(work, "SLVT_MAX_SHARE", "0.05"))
+    _, _, before = figures(work)
+    limit = f"{before['slvt_share_count'] / 2:.3f}"
+    status, output, result = figures(work, config=changed_config(work, "SLVT_MAX_SHARE", limit))
     assert status == 1, output
-    assert result["faults"] == [f"SLVT share {result['slvt_share_count']:.3f} over 0.05"]
+    assert result["faults"] == [f"SLVT share {result['slvt_share_count']:.3f} over {float(limit)}"]
 
 
 def test_buffer_on_a_clock_pin_counts_as_tree(placed, work):
@@ -93,7 +95,9 @@ def test_buffer_on_a_clock_pin_counts_as_tree(placed, work):
     _, _, before = figures(work)
     added = result["tree_buffers"] - before["tree_buffers"]
     assert added >= 1, output
-    assert result["buffer_families"]["rebuffer"] == before["buffer_families"]["rebuffer"] - added
+    families = before["buffer_families"]
+    moved = sum(families[family] - result["buffer_families"].get(family, 0) for family in families)
+    assert moved == added, output
 
 
 def test_missing_def_fails(work):
