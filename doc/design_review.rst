@@ -76,9 +76,10 @@ written. The last column names the test or run that covers it.
        unknown values.
      - serious
      - Each unit's registered reset is ORed into its clock gate's enable.
-     - bench monitors that fail on an unknown control output after reset,
-       which act in a four-state simulator; the gate-level bench from all
-       ones and three random starts has not run yet
+     - the four-state check of the project (``make four-state`` on the RTL
+       and the synthesized netlist); the bench on the synthesized and the
+       routed netlist from all ones and three random starts (sign-off
+       gatesim, run r06)
    * - R7
      - Hold repair at the 2,467 macro input pins adds 5,000 to 12,000 cells
        that the cell plan left out.
@@ -86,16 +87,16 @@ written. The last column names the test or run that covers it.
      - Hold and tree buffers are counted in the core size, LANES is set from
        the synthesis count, and the macro clock pins join the register tree
        after clock tree synthesis.
-     - first routed run, which will record hold buffers and the final
-       instance count; no routed run exists yet, and the core size carries
-       the hold buffers as an estimate (specification, section 11.3)
+     - routed runs r05 to r07, which record the hold and tree buffers and
+       the final instance count (specification, section 11.3)
    * - R8
      - The kit's fakeram model ORs writes and drives X after a cycle without
        an enabled read, so a read register that loads every cycle passes X.
      - minor
      - Wrappers instantiate the macro, read registers load only after an
        enabled read, and simulation uses an overwriting model.
-     - every bench run on RTL and on the netlists
+     - every bench run on RTL, and on the synthesized and routed netlists
+       (sign-off gatesim, run r06)
    * - R9
      - 27 correlators with powers and a 27-way maximum need about 12,000
        cells, not 8,000.

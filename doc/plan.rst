@@ -409,9 +409,13 @@ the application cluster.
 ---------------
 
 From west to east the wall holds the macros below. A pair faces its pin edges
-across a channel of 20 um, which holds both macros' request and read
-registers and their hold buffers, and the backs of neighbouring pairs stand
-2 um apart.
+across a channel of 24 um, and the backs of neighbouring pairs stand 2 um
+apart. A channel carries the pins of two memories, over a thousand nets, so
+cells are placed only in its mouth, the lowest 16.2 um, where the request and
+read registers and their hold buffers stand. Above the mouth a soft
+placement blockage keeps global placement out, because the taps of the
+channel rows lie under it. With 20 um channels filled to their top, global
+routing overflowed by up to 55% (run r05).
 
 =================================  ===========  ==========================
 Macros                             Orientation  Pins face
@@ -462,9 +466,14 @@ core at 50%                                             85,660
 
 The height is 84.24 + *n* x 2.16 um, so that the lower edge of the wall lies
 on the row and M4 track grid, which gives 146.88 um and a width of
-582.228 um. The 15% growth and the hold buffers are estimates until the first
-routed run measures them. Run r04 placed 15,694 um2 of standard cells at
-48.4% before the clock tree and hold repair.
+582.228 um. The routed run r07 replaced the estimates by measurement:
+16,794 um2 of standard cells in 120,913 instances, with 767 tree buffers
+(ten of them for the memories) and 12,077 hold buffers, which gives 49.7%
+utilization without fill. Of the hold buffers 5,281 stand in chains that end
+at a scan input and 20 at a memory input, so the memory inputs cost far fewer
+hold cells than the review feared, while the scan links and other short
+paths cost more. Exactly 50% at 4:1 would ask for 583.2 x 145.8 um, whose
+height leaves the row and track grid, so the core stays as derived.
 
 12 Size
 =======
