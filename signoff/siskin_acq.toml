@@ -96,14 +96,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, and scan_en is low in function mode"
-
-# ============================================================================
-# Register names
-# ============================================================================
-# Synthesis names the bits of the correlator's two-level term arrays by
-# element and bit (term_im[0][0][0]), where the RTL reader flattens each row
-# (term_im[2][62]), so the rtl check pairs none of them (run r06). The
-# equivalence proof of the stitched netlist against the RTL covers them.
-[[retimed]]
-registers = ["u_corr.term_re*", "u_corr.term_im*"]
-reason    = "synthesis and the RTL reader name the bits of these two-level arrays differently; the netlist is proved equal to the RTL by the project's equivalence step"
