@@ -11,9 +11,12 @@ Siskin-ACQ runs
 
 Every run that decided something is listed below, failed ones too, with the
 record that explains it. Slacks are at the SS corner with 5% OCV, 10% on the
-macros and 28 ps setup uncertainty, in mode func unless noted. Hold, overflow
-and DRC are not measured before clock tree synthesis and routing, which no run
-has reached yet.
+macros and 28 ps setup uncertainty, in mode func unless noted. Up to r04 they
+come from the flow's placement reports. From r05 on they come from the
+sign-off command's extraction and timing, and hold is the worst of SS, TT
+and FF in both modes. Overflow is that of global routing and DRC counts the
+router's violations. Cell area is that of the standard cells without taps
+and fill.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +67,30 @@ has reached yet.
      - not run
      - 15,694
      - `r04 <r04_placed_target_met.rst>`_
+   * - r05
+     - routed, sign-off stopped
+     - +80.8
+     - 0
+     - -108.4 (shift)
+     - 458 tracks
+     - 0
+     - not recorded
+     - `r05 <r05_first_routed.rst>`_
+   * - r06
+     - whole sign-off
+     - +30.9
+     - 0
+     - +10.0
+     - 561 tracks
+     - 0
+     - 17,113
+     - `r06 <r06_signoff.rst>`_
+   * - r07
+     - whole sign-off
+     - +26.5
+     - 0
+     - +10.8
+     - 560 tracks
+     - 0
+     - 16,794
+     - `r07 <r07_memory_clocks.rst>`_

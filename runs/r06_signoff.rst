@@ -116,9 +116,9 @@ sixteen 4-bit terms. The RTL reader flattens each row into 64 bits, while
 synthesis names each bit by row, term and bit, so none of the 384 bits was
 paired and every register they feed was left free. The equivalence proof of
 the stitched netlist against the RTL covers them, and equiv proved the routed
-netlist equal to the synthesized one. The sign-off configuration now lists
-both arrays under ``[[retimed]]`` with that reason, so the check proves the
-rest and leaves what they feed to its random runs (run r07).
+netlist equal to the synthesized one. Run r07 listed both arrays under
+``[[retimed]]`` with that reason, which changed nothing, and the miss stands
+in ``signoff/pending``.
 
 The record check had no ``runs/signoff.csv`` to compare with. Run r07 is
 the first with ``--record``.
