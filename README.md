@@ -34,7 +34,7 @@ The layout and sign-off figures of r07 come from commit 7f3bac8.
 | Utilization without fill | 50% | 49.7% | r07 |
 | Outline | about 4:1 | core 582.228 x 146.88 um (3.96:1) | r07 |
 | Instances | about 50,000 | 98,183 synthesized, 120,913 routed (without fill and taps) | r07 |
-| Bench runs on RTL | all pass | 11 of 11 | r07 sign-off |
+| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | r07 sign-off |
 | Line and branch coverage | at least 90% | 99.4% and 98.9% | r07 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 | r07 sign-off |
 
