@@ -5,7 +5,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 instances
+cells = 100000                  # twice the first estimate of 50,000 instances
 
 [[corner]]
 name = "SS"                     # 0.63 V, 100 C: setup and hold
@@ -93,3 +93,11 @@ max = 54000
 [[goal]]
 figure = "bench_max_corr_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: die 586.548 x 151.2 um around a core of
+# 582.228 x 146.88 um (3.96:1, 50% utilization), for the frozen build and
+# the ECO alike.
+[[goal]]
+figure = "die_area_um2"
+min = 88680
+max = 88690
