@@ -21,7 +21,7 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Sources
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
+read_rtl -arrays bits -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 set_reset_inputs {rst_n fe_rst_n}
 
 # A run for the cell count of each unit keeps the units' borders.
