@@ -444,9 +444,11 @@ module acq_corr
   // in two stages: the squares, then their sum and the first comparison.
   // Powers are kept as a quarter, because every sum is even. A sum stays
   // within 9 x 16,384 / 2 = 73,728, so each square fits 33 bits. Bit 1 of a
-  // square is always zero and is not stored.
-  logic [31:0] square_re [14];
-  logic [31:0] square_im [14];
+  // square is always zero and is not stored. The squares are packed words,
+  // because readers join the rows of an unpacked array with constant
+  // indexes in different ways, and the register names then no longer pair.
+  logic [13:0][31:0] square_re;
+  logic [13:0][31:0] square_im;
   logic        batch_b;
 
   always_ff @(posedge gated_clk) begin
