@@ -478,34 +478,65 @@ height leaves the row and track grid, so the core stays as derived.
 12 Size
 =======
 
-The plan set LANES from the first synthesis count, to the value nearest
-50,000 cells that meets the bin budget. The full RTL measured 88,778 cells at
-LANES = 4 in run r03 (98,183 when synthesis aims at 823 ps in run r04), far
-above the plan. The cells of each unit in run r03 are below.
+The first estimate was 50,000 cells, with LANES to be set from the first
+synthesis count to the value nearest that size which meets the bin budget.
+The full RTL is about twice that. Synthesis of the frozen RTL gives 96,804
+cells (run r08), and the routed layout holds about 121,000 logic instances
+once scan flops, clock trees and hold buffers are in (120,913 in run r07).
+The planned size is therefore the measured count, 96,804 cells, within the
+sign-off ceiling of 100,000.
 
-==================  ========  ========
-Unit                Cells     Planned
-==================  ========  ========
-``acq_corr``        34,304    12,000
-``acq_fft``         32,974    22,000
-``acq_sideband``    4,064     3,000
-``acq_seq``         1,644     4,000
-``acq_peak``        1,627     1,500
-``acq_capture``     1,321     2,000
-``acq_replica``     455       600
+The cells of each unit are given below. They come from a synthesis that keeps
+the units' borders (``make unit-counts``, 91,001 cells in all, run r08),
+and add up to less than the flat count.
+
+==================  ========  ===============
+Unit                Cells     First estimate
+==================  ========  ===============
+``acq_corr``        35,921    12,000
+``acq_fft``         34,511    22,000
 memory wrappers     10,118    6,000
+``acq_sideband``    4,080     3,000
+``acq_peak``        1,645     1,500
+``acq_seq``         1,656     4,000
+``acq_capture``     1,333     2,000
+``acq_replica``     444       600
 top level           1,293     n/a
-==================  ========  ========
+total               91,001    51,100
+==================  ========  ===============
 
-The correlator's size follows from the 13-cycle result latency, which needs
-14 time-shared squarers beside 54 accumulators that each add 16 terms a
-cycle, and does not depend on LANES. At LANES = 2 the engine would halve its
-arithmetic (twiddle multipliers, premultipliers, squarers, butterfly, about
-15,000 cells of the engine), which would save about 7,500 cells and still
-leave about 81,000. Two lanes would meet the bin budget (T\ :sub:`B` =
-24,976 cycles, 49,952 lane cycles), but the engine's address generator and
-memory schedule are written for four lanes only. LANES therefore stays 4,
-and the size above the plan is an open item of the design.
+The three largest units are larger than estimated for these reasons:
+
+* The correlator reads 16 snapshot samples a cycle into 27 complex
+  accumulators (three Doppler offsets by nine delays, section 8). Each
+  accumulator adds 16 rotated terms a cycle, and 14 time-shared squarers give
+  the result within 13 cycles of the last snapshot read. This rate fixes its
+  size, which does not depend on LANES.
+* The FFT engine holds, for each of its four lanes, a radix-4 butterfly, a
+  twiddle multiplier, a premultiplier and a power squarer, with the reorder
+  and scale logic between the memories and the lanes (section 7).
+* Each of the nine 256x256 memory wrappers registers the request and the
+  read data of its macro (two 256-bit words), 1,092 cells each, and the code
+  memory's wrapper 290.
+
+Two lanes would halve the engine's arithmetic, about 15,000 of its cells,
+and so save about 7,500 cells, which still leaves about 83,500 in the unit
+build. The cost is acquisition time. With T\ :sub:`S` = 4,096 / LANES + 32
+cycles and T\ :sub:`B` = 12 x T\ :sub:`S` + 16 cycles (section 7), the
+cycles per bin are as follows.
+
+=====  ===============  =====================  ==================
+LANES  Cycles per bin   Cycles times LANES     Time per bin
+=====  ===============  =====================  ==================
+4      12,688           50,752                 12.0 us
+2      24,976           49,952                 23.6 us
+=====  ===============  =====================  ==================
+
+Both meet the bin budget of 54,000 lane cycles, but two lanes double the
+time of every Doppler search, and the engine's address generator and memory
+schedule are written for four lanes only. LANES stays 4, the planned value.
+The figure at LANES = 4 is the one measured by the bench's workload run
+(50,752, sign-off run r07).
 
 13 Limitations
 ===============
