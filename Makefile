@@ -22,6 +22,7 @@ export LOG_DIR      = $(FLOW_DIR)/logs
 export SYNTH_SDC_FILE ?= constraints/func.sdc
 export SDC_FILE    ?= constraints/siskin_acq.sdc
 export SCAN_CHAINS_FILE = $(LAYOUT_DIR)/scan_chains.json
+export SCAN_ORDER_FILE  = $(LAYOUT_DIR)/4_cts_scan_chains.json
 
 export RTL_FILES   := $(shell $(PYTHON) scripts/rtl_files.py 2>/dev/null)
 
@@ -147,9 +148,10 @@ place: $(PLACED_DB) $(PICTURE) $(foreach mode,func shift,$(LAYOUT_DIR)/reports/3
 CTS_DB              = $(LAYOUT_DIR)/4_cts.odb
 
 $(LAYOUT_DIR)/4_cts.stamp: $(PLACED_DB) FORCE
-	@$(STAMP) $@ $(PLACED_DB) constraints flow/load.tcl flow/cts.tcl flow/reports.tcl \
-	  flow/checks.tcl -- $(FAST_LIB_FILES) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW_PS) \
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+	@$(STAMP) $@ $(PLACED_DB) constraints flow/load.tcl flow/cts.tcl flow/scan_reorder.tcl \
+	  flow/reports.tcl flow/checks.tcl -- $(FAST_LIB_FILES) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
+	  $(CTS_MAX_SKEW_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_CHAINS) $(SCAN_FE_CHAIN) \
+	  $(SCAN_NO_END_PATTERN)
 
 $(CTS_DB): $(LAYOUT_DIR)/4_cts.stamp $(PLACED_DB)
 	$(call run_layout,4_cts,flow/cts.tcl,BOTH_CORNERS=1)
@@ -252,12 +254,14 @@ ci:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Four jobs keep the whole run within the machine's memory at this size.
-SIGNOFF_JOBS        = 4
+# Eight jobs peaked at about 25 GB at this size (run r07). SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv.
+SIGNOFF_JOBS        ?= 8
+SIGNOFF_FLAGS       ?=
 
 signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

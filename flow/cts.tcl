@@ -140,6 +140,15 @@ foreach entry $macro_clock_pins {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed, and most of
+# their links crossed from one leaf to another, where the derates on the
+# parted clock paths called for hold buffers. They are ordered again along
+# the leaves now, before any repair.
+source $flow_dir/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 # The SDC is read again now that the tree is built, so that the port
@@ -148,6 +157,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# CTS_TREE_ONLY=1 keeps the tree without repair, for a study of the hold
+# paths that the repair would buffer.
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  write_db $out_dir/4_cts_tree.odb
+  exit
+}
 
 repair_design -case_ports
 repair_timing -setup -copy_registers off -setup_margin $::env(SETUP_MARGIN_PS)

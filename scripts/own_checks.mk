@@ -15,8 +15,10 @@ FOUR_STATE_NETLIST ?= $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
+# The clock tree step orders the chains again, so the routed netlist goes
+# with its record rather than with the stitch record.
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS_FILE) \
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_ORDER_FILE) \
 	  --platform $(PLATFORM_DIR) --simulate $(SIMULATE) --out $(CHECKS_DIR)/scan
 
 # ----------------------------------------------------------------------------
