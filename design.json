@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload_bins2 +case2=workload_bins6",
-      "+test=detect +cases=delay_low:5,delay_zero:1,delay_wrap:16383,delay_top:16381",
+      "+test=detect +cases=delay_low:5,delay_zero:1,delay_wrap:16383,delay_top:16381,code_word_edge:608,code_word_edge:608",
       "+test=detect +cases=doppler_negative:9000,bin_wrap:12345,offset_plus:7000,offset_minus:3332,replica_line:6000",
       "+test=detect +cases=mid_delay:5000,mid_delay_high_threshold:5000,noise_only:noise,strong:10000,saturated:14000,interferer",
       "+test=errors +case=delay_low",

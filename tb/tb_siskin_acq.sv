@@ -1246,6 +1246,34 @@ module tb_siskin_acq;
       check_status("snapshot held after the overflow", PHASE_IDLE);
     endtask
 
+    // The overflow flag of the previous capture is still set when the core
+    // reset comes. An acquisition aborted at once after the reset has taken
+    // no byte, so its RESULT must carry the aborted flag alone. Without the
+    // reset the design still shows the old flag here, because it clears the
+    // flag only when the new capture starts.
+    task automatic review_overflow_reset(test_case c);
+      logic [7:0] tag;
+      longint     started;
+      bus.section("core reset after the overflow, then START and ABORT back to back");
+      pulse_core_reset(4);
+      forget_state();
+      repeat (8) @(negedge bus.clk);
+      check_status("reset state after the overflow", PHASE_IDLE);
+      prepare_case(c);
+
+      tag = new_tag();
+      send_one(header(OP_START, tag, 48'd0));
+      started = last_end_cycle;
+      acquisition_tag = tag;
+      held_valid = 1'b0;
+      expected_state.snapshot = 1'b0;
+      abort_acquisition("ABORT right after the first START after a core reset");
+      if (last_end_cycle - started != 1) begin
+        bus.fail($sformatf("ABORT transferred %0d cycles after START, meant 1", last_end_cycle - started));
+      end
+      check_status("no snapshot after the early ABORT", PHASE_IDLE);
+    endtask
+
     // ABORT five cycles after START, with bytes on every fe_clk cycle. The
     // arm level is high for about 4.7 ns from the START alone, so only some
     // phases of fe_clk sample it: phases 10 and 12 always do, 0 and 4 never.
@@ -1484,6 +1512,7 @@ module tb_siskin_acq;
       power_up_reset();
       prepare_case(c);
       review_overflow(c);
+      review_overflow_reset(c);
       review_short_arming(c);
       review_capture_abort(c);
       review_front_end_pulse(c);

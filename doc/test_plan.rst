@@ -1,0 +1,204 @@
+.. ===========================================================================
+.. test_plan.rst : testbench runs and mutation results of Siskin-ACQ
+.. ===========================================================================
+
+==========================
+Siskin-ACQ test plan
+==========================
+
+1 Testbench
+===========
+
+Siskin-ACQ is verified at its ports by the self-checking testbench
+``tb_siskin_acq``, which holds the design once and selects one test per run
+with ``+test``. Every RESULT is compared beat for beat with the reference
+model's expected packet, every other response with the packet rules of
+*Siskin-ACQ interface*, and the RESULT's offer cycle with the phase lengths
+of section 4.1 of that document. The port rules are checked in every cycle:
+a waiting beat holds its value, ``s_axis_tready`` falls only for a waiting
+response, and both handshake outputs are low during a core reset. A run ends
+with BENCH PASS only if no check failed, and a watchdog ends a run that
+overruns its cycle budget.
+
+The acquisition cases (snapshot, code, CONFIG header and expected RESULT) are
+generated from fixed seeds by the case generator, which takes the expected
+results from the reference model and checks each case against its intent.
+
+2 Runs
+======
+
+The sign-off bench consists of the runs below. Every run uses the 943 ps core
+clock. The front-end clock is 4 ns, except where a run sets its own period.
+
+================  ===============================================  ==========================
+Run               Checks                                           Section
+================  ===============================================  ==========================
+workload          capture and 2-bin search at 15.258 ns, then      interface 4.1, 4.2
+                  reuse searches of 6 and 2 bins, bin cost and
+                  correlator latency from port timing
+detect 1          delays 5, 1, 16,383 and 16,381 at the ends of    specification 8,
+                  the code period, then ``code_word_edge`` twice   interface 4.2
+                  (capture, then CODE_LOAD and reuse)
+detect 2          negative bin from slot 1, span across bin 127,   specification 7.3, 7.4, 8
+                  Doppler offsets of +1 and -1, replica clamp
+detect 3          threshold, noise alone, 50 dB-Hz, power          specification 7.4, 7.5,
+                  saturation, transform clamps from a tone         interface 4.2
+errors            every error kind and its priority, BUSY during   interface 3.1, 3.2, 5
+                  capture, slots cleared by cut loads
+backpressure      a waiting response stalls requests, bursts       interface 1, 4, 5
+                  under random back-pressure, STATUS phase in
+                  every phase of an acquisition
+reset             core and front-end resets in every phase,        interface 6,
+                  resets shorter than a clock period, capture      specification 4
+                  error
+overrun           bytes after the 8,192nd, ABORT in FORWARD and    interface 2, 5,
+                  in capture, ABORT soon after START with bytes    specification 4
+                  arriving
+random 1, 2       4,000 random requests (valid, cut, too long,     interface 3, 5, 6
+                  unknown opcode) with resets and back-pressure,
+                  against a reference of the packet rules
+review            sample overflow, core reset after an overflow,   interface 2, 3.2, 5, 6,
+                  short arming pulses, ABORT at phases of          6.1, specification 4
+                  ``fe_clk``, 5 ns front-end resets, ABORT
+                  around the end of an acquisition, stream resets
+================  ===============================================  ==========================
+
+Each detect run also checks that the refined delay lies within one quarter
+chip of the injected one and that a noise-only snapshot is not detected. The
+workload run also checks that the result's cycle counters agree with the port
+timing, and prints the figures ``bin_lane_cycles`` and
+``corr_latency_cycles``.
+
+3 Sign-off figures
+==================
+
+The sign-off command runs the bench, its coverage and its mutation check. The
+bench budget is 40 s for all runs together. The table below gives the
+figures before and after the tests of section 4. Coverage was not measured
+before them, and the bench time is the simulator's run time summed over the
+runs.
+
+=========================================  ==========  ==========  ==========
+Figure                                     Bar         Before      After
+=========================================  ==========  ==========  ==========
+mutants caught, drawn over all modules     26 of 30    27          28
+mutants caught, control logic              14 of 20    18          19
+line coverage                              90%         n/a         99.4%
+branch coverage                            90%         n/a         98.9%
+bench time, all runs                       40 s        25.8 s      28.4 s
+=========================================  ==========  ==========  ==========
+
+4 Survivors and added tests
+===========================
+
+The five mutants that survived the earlier bench are listed below. A mutant
+that no input sequence can tell from the design stays counted as a survivor,
+and its argument is given in section 5.
+
+======  ==========================  ==============================  =======================
+Mutant  Place                       Change                          Outcome
+======  ==========================  ==============================  =======================
+9       ``acq_fft_power``, line 52  bit 29 of a lane 3 square       equivalent (5.1)
+                                    stuck at 0
+17      ``siskin_acq``, line 364    enable of ``u_spec_u0`` stuck   equivalent (5.2)
+                                    at 1
+24      ``acq_corr``, line 164      end of the replica window       caught by detect 1
+                                    moved from cycle 1,042 to
+                                    1,170
+99      ``acq_capture``, line 187   the unit's reset copy stuck     caught by review
+                                    at 1
+101     ``acq_fft``, line 204       reset and abort no longer hold  equivalent (5.3)
+                                    the command register
+======  ==========================  ==============================  =======================
+
+4.1 Correlator replica window
+-----------------------------
+
+Mutant 24 keeps the correlator's replica running until the unit stops, seven
+cycles past the last chunk. When the replica reaches a new code word in the
+last of those cycles, the request for the next word is left in the unit's
+code request register, which stops with the unit's clock gate. That address
+is then ORed into every code memory request until the next CORRELATE, so the
+next REPLICA phase reads wrong chips. This happens for about one coarse delay
+in 16, and for none of the other cases.
+
+The case ``code_word_edge`` has a coarse delay of 152, at which the held
+address is word 63 of slot 0. The first detect run acquires it from a capture
+and then again with reuse after a CODE_LOAD, and both RESULTs must equal the
+model's. The mutant passes the first and fails the second (refined delay
+15,746 instead of 608).
+
+4.2 Overflow flag after a core reset
+------------------------------------
+
+Mutant 99 holds the capture unit's reset copy high, so a core reset no longer
+clears the sample overflow flag, which then stays set until the next capture
+starts. The review run now follows its overflow capture with a core reset, a
+CODE_LOAD and CONFIG, and a START and ABORT in consecutive cycles. That
+acquisition takes no byte, so its RESULT must carry the aborted flag alone
+(*Siskin-ACQ interface*, section 3.2). The mutant also sets the overflow flag.
+
+5 Equivalent mutants
+====================
+
+5.1 Power square bit
+--------------------
+
+In ``acq_fft_power`` the constant LARGEST_PART is 23,170, the largest part
+whose square is below 2\ :sup:`29` (23,170\ :sup:`2` = 536,848,900 and
+23,171\ :sup:`2` = 536,895,241). The register ``part_over`` is loaded in the
+same cycle as the squares and is set whenever either 18-bit part exceeds
+23,170 in magnitude. While it is clear, the 16-bit part equals the 18-bit one,
+its square is below 2\ :sup:`29`, and bit 29 is 0 in the design as well.
+While it is set, the next stage sets ``over``, and the clamp stage outputs
+0xFFFF with ``clamped`` high whatever the square held. Bit 29 of the square
+therefore reaches neither ``power`` nor ``clamped`` in any cycle, from the
+all-zero start or after the first clock from any other.
+
+5.2 Upper sideband bank enable
+------------------------------
+
+Both units that write ``u_spec_u0`` raise its enable whenever they raise its
+write enable, so mutant 17 makes no write that the design does not, and the
+memory contents are the same in every cycle. The only change is a read in
+every cycle without a request, which loads the bank's read register where the
+design keeps the last word read.
+
+That register feeds only the FFT engine's input capture, through the upper
+band's source select, which is set only in stage 0 of the upper forward
+transform and of each upper inverse transform. In those stages the engine
+decides a read of both banks in stage cycle *c* and captures the read
+register in cycle *c* + 4, when it holds the data of that read in both
+designs. Reads are decided in stage cycles 0 to 1,023, so the captures
+without a matching read are those in stage cycles 0 to 3 and from 1,028 on.
+None of them is used. The lanes of group *g* run in stage cycles 8\ *g* + 6
+to 8\ *g* + 13 and take their points from the captures in cycles 8\ *g* + 4
+and 8\ *g* + 5 (wide strides, half 0), 8\ *g* + 8 and 8\ *g* + 9 (half 1), or
+8\ *g* + 5 and 8\ *g* + 9 (strides 4 and 1), and each capture is replaced
+only after its last use. This is the kind of mutant that the mutation check
+sets aside for kit memories when its analysis finishes in time.
+
+5.3 Engine command register
+---------------------------
+
+Mutant 101 removes reset and abort from the load condition of ``command``
+alone. The register then also loads ``cmd`` in a cycle in which the state is
+IDLE, ``start`` is high and a reset or abort keeps the state in IDLE. In
+every other cycle both designs load it alike, and neither loads it outside
+IDLE. The register is read only in the RUN and TAIL branches of the sequencer
+(the ``done`` and ``peak_bin_end`` conditions and the stage settings). The
+state enters RUN only from IDLE with ``start`` and with neither reset nor
+abort, in a cycle in which both designs load ``command`` from ``cmd``, and
+neither changes it again before the state returns to IDLE. Every read
+therefore sees the same value in both designs, and no output differs.
+
+6 Open item
+===========
+
+Without a core reset, the design reports the overflow flag of the previous
+capture in a RESULT that is aborted one cycle after its START (flags 0x0A
+where *Siskin-ACQ interface*, section 3.2, gives 0x02), because the capture
+unit clears the flag only when the new capture starts, two cycles after the
+START. An ABORT five cycles after START is reported correctly, and the review
+run checks that case. The earlier case is not a bench run, because every
+run must pass on the frozen RTL.
