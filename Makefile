@@ -270,3 +270,5 @@ clean-flow:
 
 .PHONY: all synth unit-counts floorplan place-global place cts route final equivalence check-floorplan \
         test-flow place-ci early ci signoff clean-flow run-layout-script
+
+include flow/handoff.mk

@@ -94,3 +94,16 @@ and fill.
      - 0
      - 16,794
      - `r07 <r07_memory_clocks.rst>`_
+
+2 Pictures
+==========
+
+``siskin_acq_units.png`` shows the logic cells of the frozen build (the
+routed layout of r07) with each unit in its own colour and its share of the
+cell area in the legend. It is generated from the routed DEF by
+``scripts/unit_picture.py`` (``make picture-units``). Registers and other
+named cells belong to the unit that their name begins with. Synthesis
+leaves the logic between them unnamed, so each such cell is given the unit
+of the nearest named cell that it drives, and the borders between units
+are approximate where logic is shared. Clock and ``scan_en`` trees and
+spare cells count as top level.
