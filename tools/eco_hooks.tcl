@@ -1,0 +1,9 @@
+# ============================================================================
+# eco_hooks.tcl : layout tool's own commands, called by the ECO
+# ============================================================================
+
+# Timing repair of the ECO: unchanged cells stay where they are, and ends
+# that meet the margin get no padding, so that changes stay within budget.
+proc eco_repair_timing {args} {
+  repair_timing {*}$args -skip_cell_moves -hold_missed_only
+}
