@@ -268,6 +268,8 @@ signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+include flow/eco.mk
+
 .PHONY: all synth unit-counts floorplan place-global place cts route final equivalence check-floorplan \
         test-flow place-ci early ci signoff clean-flow run-layout-script
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# own_checks.mk : scan shift, four-state reset and layout figures
+# own_checks.mk : scan shift, four-state reset, layout figures, banned cells
 # ============================================================================
 
 # The fragment is read ahead of the main targets, so it hands back the
@@ -40,6 +40,12 @@ layout-figures:
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --json $(CHECKS_DIR)/layout_figures.json
 
 # ----------------------------------------------------------------------------
+# Cells barred by kit release 1.1
+# ----------------------------------------------------------------------------
+banned-cells:
+	$(PYTHON) scripts/banned_cells.py $(DEF)
+
+# ----------------------------------------------------------------------------
 # Tests of the checks on good and bad inputs
 # ----------------------------------------------------------------------------
 test-own-checks:
@@ -49,8 +55,8 @@ test-own-checks:
 # ----------------------------------------------------------------------------
 # All of them, on the final layout
 # ----------------------------------------------------------------------------
-own-checks: scan-shift four-state four-state-netlist layout-figures
+own-checks: scan-shift four-state four-state-netlist layout-figures banned-cells
 
-.PHONY: scan-shift four-state four-state-netlist layout-figures test-own-checks own-checks
+.PHONY: scan-shift four-state four-state-netlist layout-figures banned-cells test-own-checks own-checks
 
 .DEFAULT_GOAL := $(OWN_CHECKS_GOAL)
