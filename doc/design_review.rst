@@ -202,9 +202,16 @@ Change                              Reason
 ==================================  ==============================================
 RESULT header 13 cycles after the   the correlator's rotation needed its own
 last snapshot read, not 12          pipeline stage to meet 943 ps (run r01)
-98,183 synthesized cells, not       the correlator and the FFT engine measured
-about 50,000, with LANES kept at 4  34,304 and 32,974 cells (specification,
+96,804 synthesized cells, not       the correlator and the FFT engine measured
+about 50,000, with LANES kept at 4  35,921 and 34,511 cells (specification,
                                     section 12)
 Core of 582.228 x 146.88 um, not    sized from the measured synthesis area at
 540 x 135 um                        50% utilization (section 11.3)
+Correlator squares as packed        the rtl check could not pair the rows that
+words                               each reader joined differently (run r08)
+Scan chains ordered again by        chains stitched before the tree crossed
+clock leaf after the tree           leaves on 6,874 links and took 5,300 hold
+                                    buffers (run r09)
+Kit release 1.1 ECO on the frozen   the kit release after the freeze
+layout (specification, section 13)
 ==================================  ==============================================

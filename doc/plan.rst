@@ -538,7 +538,88 @@ schedule are written for four lanes only. LANES stays 4, the planned value.
 The figure at LANES = 4 is the one measured by the bench's workload run
 (50,752, sign-off run r07).
 
-13 Limitations
+13 Kit release 1.1 ECO
+======================
+
+13.1 Kit release 1.1
+--------------------
+
+Kit release 1.1 arrives after the freeze. It bans inverters and buffers
+below x1 drive and every SLVT flip-flop and latch, and raises wire
+capacitance per unit length by 10% on M1 to M3 and 15% on M4 to M7. The
+release is built by script at build time (``make kit11``) from the installed
+kit into ``build/kit11``, and none of its files is committed. The table
+below lists what the script changes.
+
+=======================  ====================================================
+Kit file                 Change
+=======================  ====================================================
+Liberty, SS, TT and FF,  ``dont_use`` on INVxp33, INVxp67 and HB1xp67 to
+LVT, RVT and SLVT        HB4xp67 of every flavor, and on every SLVT flip-flop,
+                         scan flop, latch and clock gate (each gate holds a
+                         latch). The cells stay in the files, so the frozen
+                         layout still reads and times.
+Layer RC                 capacitance per unit length x 1.10 on M1 to M3 and
+                         x 1.15 on M4 to M7, resistance and vias unchanged
+Extraction rules         coupling and fringe capacitance of a wire on M1 to
+                         M3 x 1.10 and on M4 to M7 x 1.15, whatever layers lie
+                         above and below it, resistance unchanged
+Macro views, DRC and     unchanged
+LVS decks
+=======================  ====================================================
+
+13.2 Changes allowed
+--------------------
+
+The ECO starts from the frozen routed database, which ``make final``
+rebuilds from the frozen commit's RTL and scripts, and neither is edited.
+A change of RTL or testbench would be a patch in ``eco/`` that make applies
+to a copy, and none is needed. The ECO may swap any standard cell in place
+for another size or flavor. It may add, remove or move at most 4% of the
+frozen layout's logic instances, which are its standard cells without fill,
+decap and taps. Every cell that legalization moves counts as moved.
+Macros, pins, pin order and the outline stay as they are.
+
+13.3 Stages
+-----------
+
+The ECO runs as the stages below, each a make target on the output of the
+one before.
+
+==================  ==========================================================
+Target              Work
+==================  ==========================================================
+``kit11``           the kit 1.1 copies, and one layer's capacitance and one
+                    net's extracted capacitance before and after
+``eco-before``      the frozen layout extracted with the kit 1.1 rules and
+                    timed in modes func and shift at SS, TT and FF, one mode
+                    and corner a session, and its banned instances counted
+``eco``             banned cells swapped for their allowed twins (SLVT
+                    sequential cells for LVT, INVxp for INVx1, HB delay cells
+                    for BUFx2), design rules and timing repaired by in-place
+                    swaps, then, only if faults remain, by new cells with
+                    every unchanged cell locked during legalization, touched
+                    nets routed again, fill, extraction with the kit 1.1
+                    rules, DEF, netlist, SPEF, GDS and picture
+``banned-cells``    the banned instances of a DEF or netlist counted, a
+                    failure if there is one
+==================  ==========================================================
+
+Timing repair of the ECO moves no unchanged cell and pads only hold ends
+that miss the margin, so that the change stays small.
+
+13.4 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, ``siskin_acq_eco``. It includes
+the same locked limits as the frozen build and gives every corner the
+kit 1.1 Liberty and extraction rules. Its frozen table starts from the frozen
+routed DEF and keeps ports, logic, clock tree, placement, pins, pin order and
+outline. A goal holds the cells added, removed and moved to 4% of the frozen
+layout's logic instances, and a planted SLVT flip-flop in a copy of the
+ECO's DEF must fail the banned-cell count.
+
+14 Limitations
 ===============
 
 A single 4 ms snapshot can straddle a transition of the pilot's secondary
