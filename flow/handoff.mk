@@ -2,15 +2,17 @@
 # handoff.mk : integration views of a routed build, unit picture
 # ============================================================================
 
-# A routed build and the folder of its views. The ECO build is handed off
-# with HANDOFF_SOURCE=build/eco HANDOFF_DIR=build/handoff/eco (handoff-eco).
+# A routed build, the name of its last stage and the folder of its views.
+# The ECO build is handed off with its own stage name and kit 1.1 Liberty
+# (handoff-eco).
 HANDOFF_SOURCE     ?= $(FLOW_DIR)
+export HANDOFF_STAGE ?= 6_final
 HANDOFF_DIR        ?= build/handoff/frozen
 HANDOFF_WORK        = $(HANDOFF_DIR)/work
 HANDOFF_STAMP       = $(HANDOFF_WORK)/source.stamp
 HANDOFF_CORNERS     = SS TT FF
 HANDOFF_MODES       = func shift
-HANDOFF_INPUTS      = $(addprefix $(HANDOFF_SOURCE)/6_final.,odb def v spef gds)
+HANDOFF_INPUTS      = $(addprefix $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).,odb def v spef gds)
 HANDOFF_SCRIPTS     = flow/handoff_load.tcl flow/handoff_model.tcl flow/handoff_sdc.tcl \
                       flow/handoff_abstract.tcl
 
@@ -36,14 +38,14 @@ $(HANDOFF_STAMP): FORCE
 # Copies of the routed build
 # ----------------------------------------------------------------------------
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_STAMP)
-	cp $(HANDOFF_SOURCE)/6_final.gds $@
+	cp $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).gds $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_STAMP)
-	cp $(HANDOFF_SOURCE)/6_final.v $@
+	cp $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).v $@
 
 # One set of extraction rules, so one SPEF serves SS, TT and FF.
 $(HANDOFF_DIR)/$(DESIGN_NAME).spef: $(HANDOFF_STAMP)
-	cp $(HANDOFF_SOURCE)/6_final.spef $@
+	cp $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).spef $@
 
 # ----------------------------------------------------------------------------
 # Abstract, constraints and pin order
@@ -55,7 +57,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_STAMP)
 	$(call run_layout,sdc_$*,flow/handoff_sdc.tcl,$(HANDOFF_RUN) HANDOFF_CORNER=SS HANDOFF_MODE=$*)
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.csv: $(HANDOFF_STAMP) scripts/pin_order.py
-	$(PYTHON) scripts/pin_order.py $(HANDOFF_SOURCE)/6_final.def > $@
+	$(PYTHON) scripts/pin_order.py $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).def > $@
 
 # ----------------------------------------------------------------------------
 # Timing models
@@ -80,8 +82,10 @@ handoff: $(HANDOFF_VIEWS)
 	  | tee $(HANDOFF_WORK)/check.txt
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
 
-handoff-eco:
-	$(MAKE) handoff HANDOFF_SOURCE=build/eco HANDOFF_DIR=build/handoff/eco
+handoff-eco: $(ECO_DB)
+	$(MAKE) handoff HANDOFF_SOURCE=$(ECO_DIR) HANDOFF_STAGE=6_eco HANDOFF_DIR=build/handoff/eco \
+	  SLOW_LIB_FILES="$(call kit11_libs,SS)" TYPICAL_LIB_FILES="$(call kit11_libs,TT)" \
+	  FAST_LIB_FILES="$(call kit11_libs,FF)"
 
 test-handoff:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/handoff

@@ -22,7 +22,7 @@ foreach lib $::env([dict get $corner_libraries $handoff_corner]) {
   read_liberty $lib
 }
 
-read_db $handoff_source/6_final.odb
+read_db $handoff_source/$::env(HANDOFF_STAGE).odb
 
 # Constraints behind the built tree, stopping on any warning as the flow does
 proc read_handoff_sdc {sdc} {

@@ -7,7 +7,7 @@ source $::env(FLOW_SCRIPTS)/handoff_load.tcl
 read_handoff_sdc $::env(HANDOFF_SDC)
 
 # The kit has one set of extraction rules, so every corner reads this SPEF.
-read_spef $handoff_source/6_final.spef
+read_spef $handoff_source/$::env(HANDOFF_STAGE).spef
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

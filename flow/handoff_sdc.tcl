@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/handoff_load.tcl
 
 # The parasitics come first, so that the mean clock arrival behind the port
 # budgets is found on the extracted tree.
-read_spef $handoff_source/6_final.spef
+read_spef $handoff_source/$::env(HANDOFF_STAGE).spef
 read_handoff_sdc constraints/$::env(HANDOFF_MODE).sdc
 
 set sdc_path $handoff_dir/${design}_$::env(HANDOFF_MODE).sdc
