@@ -173,12 +173,16 @@ if {[open_faults] > 0 || [llength [reshaped_cells $frozen]] > 0} {
   set placed_again 1
   remove_fillers
   global_route -start_incremental
-  repair_design
+
+  # Sizes stay within each cell's footprint here too: a wider cell would need
+  # a new place, and no start cell may move, so new buffers in free sites
+  # are the only change beyond the swaps.
+  repair_design -match_cell_footprint
   if {[setup_short]} {
-    eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+    eco_repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN_PS)
   }
   if {[hold_short]} {
-    eco_repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+    eco_repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN_PS)
   }
   lappend timing_lines [timing_line "after repair with new cells"]
 
