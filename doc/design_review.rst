@@ -194,8 +194,8 @@ was built once to see the test fail and is not part of the project.
 3 Changes after the review
 ==========================
 
-The changes below alter the reviewed plan. They have not yet had a review of
-their own, which is open.
+The changes below alter the reviewed plan. They were reviewed together with
+the ECO plan, and section 4 gives the findings.
 
 ==================================  ==============================================
 Change                              Reason
@@ -215,3 +215,83 @@ clock leaf after the tree           leaves on 6,874 links and took 5,300 hold
 Kit release 1.1 ECO on the frozen   the kit release after the freeze
 layout (specification, section 13)
 ==================================  ==============================================
+
+4 Review of the ECO plan
+========================
+
+The plan of the kit release 1.1 ECO (specification, section 13) and the
+changes of section 3 were read by one reviewer who had no part in them and
+was given only the requirements and the specification. The findings below
+were each shown with a worked case from the kit's Liberty, LEF and layer RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The frozen table keeps the placement, which fails on any moved or
+       removed start cell, while the plan allowed moves. Most ASAP7 size
+       steps change the width (BUFx2 0.270 um, BUFx3 0.324 um), so a
+       resized cell among locked neighbours must move.
+     - serious
+     - Start cells are swapped only within their footprint, repair removes
+       no buffer, and new cells go into free sites with the rest locked.
+       Moved and removed cells are 0 by construction (section 13.2).
+     - frozen check of the ECO's sign-off
+   * - R16
+     - An HB delay cell swapped for BUFx2 loses 4.5 to 33 ps at FF, so every
+       padded hold path that holds one misses, and padding them again can
+       use the whole budget.
+     - serious
+     - The frozen build bars the HB cells in synthesis and layout, and
+       ``eco-before`` counts banned cells before the ECO. The plan states
+       the delay and the move that such a swap would cost.
+     - ``make eco-before`` and the own check ``banned-cells``
+   * - R17
+     - The sign-off command reports added, removed and moved cells apart, so
+       a bound on each allows 12% in all. Fill removed and put back could
+       count as cells too.
+     - moderate
+     - The goal bounds their sum. The frozen count leaves fill out, as its
+       count of a trial ECO showed (113 cells added and 43 moved, with the
+       fill taken out and put back).
+     - goal ``eco_cells_changed`` of the ECO's sign-off
+   * - R18
+     - The budget and the layout figures came from run r07, which predates
+       the frozen RTL and the scan order of run r09.
+     - moderate
+     - Budget and figures are taken again from the closing layout of the
+       frozen build.
+     - section 13.4 and the goal's derivation in the ECO's configuration
+   * - R19
+     - A 200 um read-data net on M4 driven by an SLVT BUFx2 gains 22 ps at SS
+       and has no wider cell of the same footprint, so swaps cannot mend it.
+     - moderate
+     - ``eco-before`` times every mode and corner and lists the ends that
+       fail. Buffers in free sites stay allowed within the budget.
+     - ``make eco-before`` and the ECO's sign-off
+   * - R20
+     - A clock leaf at 57 ps of slew at TT reaches 61 ps, over the 60 ps
+       limit, with 4% more clock wire capacitance, and the frozen table
+       keeps the clock tree.
+     - moderate
+     - The ECO's sign-off judges clock slew and skew at every corner. A
+       clock fault that swaps cannot mend stands as an open item.
+     - clocks check of the ECO's sign-off
+   * - R21
+     - The kit 1.1 table named only LVT, RVT and SLVT, while the kit also
+       has SRAM-flavor and multi-bit flip-flop files.
+     - minor
+     - The specification states that the copies cover every Liberty file
+       that the flow reads, and that those files are read by no step.
+     - section 13.2
+   * - R22
+     - Section 2 still spoke of a 540 um block.
+     - minor
+     - Text corrected to the 582 um core.
+     - none needed

@@ -87,7 +87,7 @@ flip-flops reset synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset, so only the reset synchronizers hold asynchronous-reset
 cells. ``test_mode`` bypasses them so that scan controls every reset. The
 synchronized reset passes through one register in each unit before it fans
-out, because a single net to every flip-flop cannot cross the 540 um block in
+out, because a single net to every flip-flop cannot cross the 582 um core in
 one cycle.
 
 Each unit owns one clock gate, ``acq_icg``, whose enable is the unit's busy
@@ -574,11 +574,33 @@ LVS decks
 The ECO starts from the frozen routed database, which ``make final``
 rebuilds from the frozen commit's RTL and scripts, and neither is edited.
 A change of RTL or testbench would be a patch in ``eco/`` that make applies
-to a copy, and none is needed. The ECO may swap any standard cell in place
-for another size or flavor. It may add, remove or move at most 4% of the
-frozen layout's logic instances, which are its standard cells without fill,
-decap and taps. Every cell that legalization moves counts as moved.
-Macros, pins, pin order and the outline stay as they are.
+to a copy, and none is needed. The requirement allows at most 4% of the
+frozen layout's logic instances, its standard cells without fill, decap and
+taps, to be added, removed or moved in all, and every cell that
+legalization moves counts as moved. Macros, pins, pin order and the outline
+stay as they are.
+
+The ECO keeps tighter rules than that, so that no start cell ever moves.
+In ASAP7 most size steps change a cell's width (BUFx2 is 0.270 um wide and
+BUFx3 0.324 um), and a wider cell would push its neighbours. A start cell is
+therefore only swapped for a cell of the same footprint, which in this kit
+is another flavor of the same size. Timing repair removes no buffer, and new
+cells go into free sites with every unchanged cell locked. Added cells are
+then the only change against the budget, with removed and moved cells at 0.
+Fill that the new cells displace is taken out and put back around them, and
+the sign-off count leaves fill out. The budget follows from the frozen
+layout's logic instances, which section 13.4 gives for the frozen build.
+
+Synthesis and every layout step of the frozen build already bar the cells
+that kit 1.1 bans (the xp cells and every SLVT sequential cell), so the
+frozen layout is expected to hold none, and ``eco-before`` counts them. A
+banned cell would be swapped for its allowed twin (SLVT sequential cells for
+LVT, INVxp for INVx1, HB delay cells for BUFx2 of the same flavor). INVxp and
+SLVT sequential cells have the width of their twins. An HB cell is narrower
+than BUFx2 and loses 4.5 to 33 ps of delay at FF, so each would move and its
+hold path would need padding. The kit 1.1 copies cover every Liberty file
+that the flow reads. The SRAM-flavor and multi-bit flip-flop files of the
+kit are read by no step, so they are not copied.
 
 13.3 Stages
 -----------
