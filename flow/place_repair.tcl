@@ -14,8 +14,16 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 # Every switching port gets its own buffer, so the outside load and drive
-# stay off the internal nets.
+# stay off the internal nets. The port nets are then held, because timing
+# repair otherwise removes some of these buffers and hangs logic straight on
+# the port (three inputs in the first layout of run r10).
 buffer_ports
+foreach port [get_ports -filter "direction == input || direction == output"] {
+  set name [get_name $port]
+  if {$name ni {clk fe_clk}} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 
 # Ports under case analysis keep all their loads unless -case_ports is
 # given, and the sign-off modes hold scan_en and test_mode so.
