@@ -252,6 +252,17 @@ ci:
 	CHECK_FIGURES_DEF=$(GLOBAL_DEF) $(MAKE) test-own-checks
 
 # ============================================================================
+# Worst paths of the final layout
+# ============================================================================
+# The three worst setup paths of mode func at SS and the worst hold path at
+# FF, with their cell and wire delays and routed length on each layer.
+worst-paths: $(FINAL_DB)
+	$(call run_layout,worst_paths,flow/worst_paths.tcl,BOTH_CORNERS=1 CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=constraints/func.sdc)
+	$(PYTHON) scripts/path_breakdown.py --def $(FINAL_DEF) $(LAYOUT_DIR)/reports/worst_setup.txt
+	$(PYTHON) scripts/path_breakdown.py --count 1 --def $(FINAL_DEF) $(LAYOUT_DIR)/reports/worst_hold.txt
+
+# ============================================================================
 # Whole sign-off
 # ============================================================================
 # Eight jobs peaked at about 25 GB at this size (run r07). SIGNOFF_FLAGS=--record
@@ -271,6 +282,6 @@ clean-flow:
 include flow/eco.mk
 
 .PHONY: all synth unit-counts floorplan place-global place cts route final equivalence check-floorplan \
-        test-flow place-ci early ci signoff clean-flow run-layout-script
+        test-flow place-ci early ci worst-paths signoff clean-flow run-layout-script
 
 include flow/handoff.mk
