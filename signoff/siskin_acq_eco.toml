@@ -67,13 +67,13 @@ reason = "kit release 1.1 ECO on the routed layout frozen at RTL freeze"
 # ECO budget
 # ============================================================================
 # At most 4% of the frozen layout's logic instances are added, removed or
-# moved. The frozen build/flow/6_final.def of run r10 holds 338,316 standard
-# cells, of which 225,856 are fill, decap and taps, which leaves 112,460
-# logic instances: 0.04 x 112,460 = 4,498.4, so 4,498.
+# moved. The frozen build/flow/6_final.def of run r10 holds 337,799 standard
+# cells, of which 225,281 are fill, decap and taps, which leaves 112,518
+# logic instances: 0.04 x 112,518 = 4,500.7, so 4,500.
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_removed + cells_moved"
-max    = 4498
+max    = 4500
 
 # ============================================================================
 # Banned cells
