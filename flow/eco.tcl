@@ -177,7 +177,18 @@ if {[open_faults] > 0 || [llength [reshaped_cells $frozen]] > 0} {
   # Sizes stay within each cell's footprint here too: a wider cell would need
   # a new place, and no start cell may move, so new buffers in free sites
   # are the only change beyond the swaps.
+  # The frozen flow holds the port nets. Here they are freed, so that a port
+  # whose wire to its buffer breaks the slew limit under the new capacitance
+  # gets a buffer of its own; each port still meets exactly one buffer.
+  set port_nets {}
+  foreach port [get_ports -filter "direction == input || direction == output"] {
+    if {[get_name $port] ni {clk fe_clk}} {
+      lappend port_nets [get_nets -of_objects $port]
+    }
+  }
+  unset_dont_touch $port_nets
   repair_design -match_cell_footprint
+  set_dont_touch $port_nets
   if {[setup_short]} {
     eco_repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN_PS)
   }
