@@ -20,7 +20,7 @@ lib_args=()
 for lib in $SLOW_LIB_FILES; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out --all-boxes \
+gatesyn ref --top "$top" "${lib_args[@]}" --names slang --remove-port scan_out --all-boxes \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES \
   > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
 
