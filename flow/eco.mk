@@ -86,6 +86,10 @@ export ECO_CHANGE_SHARE = 0.04
 # with other margins leaves the frozen layout's stamp as it is
 export ECO_SETUP_MARGIN_PS = $(ROUTED_SETUP_MARGIN_PS)
 export ECO_HOLD_MARGIN_PS  = $(ROUTED_HOLD_MARGIN_PS)
+# Slew is repaired with 10% of each limit in hand. Sign-off read 321.6 ps on a
+# port buffer that the ECO's own timing left just under the 320 ps limit, and
+# with 5% in hand one net still came out of detailed routing at 335 ps.
+export ECO_SLEW_MARGIN     = 10
 export ECO_BANNED_CELLS := $(shell $(PYTHON) scripts/banned_cells.py --patterns)
 export ECO_DIR
 export ECO_HOOKS    = tools/eco_hooks.tcl
@@ -93,7 +97,7 @@ export ECO_HOOKS    = tools/eco_hooks.tcl
 $(ECO_DIR)/eco.stamp: $(FINAL_DB) $(KIT11_RULES) FORCE
 	@$(STAMP) $@ $(FINAL_DB) $(KIT11_DIR)/lib $(KIT11_RULES) $(KIT11_LAYER_RC) constraints flow/load.tcl \
 	  flow/eco.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) scripts/banned_cells.py -- $(ECO_CHANGE_SHARE) \
-	  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(FILL_CELLS)
+	  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN) $(FILL_CELLS)
 
 $(ECO_DB): private LOG_DIR = $(ECO_LOG_DIR)
 $(ECO_DB): $(ECO_DIR)/eco.stamp $(KIT11_RULES)

@@ -44,6 +44,10 @@ proc hold_short {} {
   expr {[sta::worst_slack_cmd min] * 1e12 < $::env(ECO_HOLD_MARGIN_PS)}
 }
 
+proc slew_short {} {
+  expr {[sta::max_slew_check_slack] < $::env(ECO_SLEW_MARGIN) / 100.0 * [sta::max_slew_check_limit]}
+}
+
 proc open_faults {} {
   expr {[setup_short] + [hold_short] + [sta::max_slew_violation_count] +
         [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
@@ -139,7 +143,7 @@ set timing_lines [list [timing_line "frozen, kit 1.1"]]
 
 # Timing repair runs only where slack is short of the margins, and
 # leaves the other endpoints as they are.
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN)
 if {[setup_short]} {
   eco_repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 }
@@ -169,7 +173,7 @@ proc reshaped_cells {frozen} {
 # Repair with new cells, within the change budget
 # ----------------------------------------------------------------------------
 set placed_again 0
-if {[open_faults] > 0 || [llength [reshaped_cells $frozen]] > 0} {
+if {[open_faults] > 0 || [slew_short] || [llength [reshaped_cells $frozen]] > 0} {
   set placed_again 1
   remove_fillers
   global_route -start_incremental
@@ -187,7 +191,7 @@ if {[open_faults] > 0 || [llength [reshaped_cells $frozen]] > 0} {
     }
   }
   unset_dont_touch $port_nets
-  repair_design -match_cell_footprint
+  repair_design -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN)
   set_dont_touch $port_nets
   if {[setup_short]} {
     eco_repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN_PS)
