@@ -256,9 +256,12 @@ ci:
 # ============================================================================
 # The three worst setup paths of mode func at SS and the worst hold path at
 # FF, with their cell and wire delays and routed length on each layer.
+# SIGNOFF_SPEF_DIR=build/signoff/siskin_acq/parasitics times them on the
+# sign-off run's extraction.
 worst-paths: $(FINAL_DB)
 	$(call run_layout,worst_paths,flow/worst_paths.tcl,BOTH_CORNERS=1 CLOCK_TREE_BUILT=1 \
-	  SDC_FILE=constraints/func.sdc)
+	  SDC_FILE=constraints/func.sdc \
+	  $(if $(SIGNOFF_SPEF_DIR),SLOW_SPEF=$(SIGNOFF_SPEF_DIR)/SS.spef FAST_SPEF=$(SIGNOFF_SPEF_DIR)/FF.spef))
 	$(PYTHON) scripts/path_breakdown.py --def $(FINAL_DEF) $(LAYOUT_DIR)/reports/worst_setup.txt
 	$(PYTHON) scripts/path_breakdown.py --count 1 --def $(FINAL_DEF) $(LAYOUT_DIR)/reports/worst_hold.txt
 

@@ -7,8 +7,16 @@ set out_dir  $::env(LAYOUT_DIR)
 set input_db $out_dir/6_final.odb
 source $flow_dir/load.tcl
 
-read_spef -corner slow $out_dir/6_final.spef
-read_spef -corner fast $out_dir/6_final.spef
+# The flow's SPEF, or the sign-off run's SPEF of each corner where given, so
+# that the paths are those that sign-off ranks first
+set slow_spef $out_dir/6_final.spef
+set fast_spef $out_dir/6_final.spef
+if {[info exists ::env(SLOW_SPEF)]} {
+  set slow_spef $::env(SLOW_SPEF)
+  set fast_spef $::env(FAST_SPEF)
+}
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
 
 # Setup at SS and hold at FF, pins and nets shown so that wire and cell
 # delays stand apart
