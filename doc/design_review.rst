@@ -202,7 +202,7 @@ Change                              Reason
 ==================================  ==============================================
 RESULT header 13 cycles after the   the correlator's rotation needed its own
 last snapshot read, not 12          pipeline stage to meet 943 ps (run r01)
-96,804 synthesized cells, not       the correlator and the FFT engine measured
+96,794 synthesized cells, not       the correlator and the FFT engine measured
 about 50,000, with LANES kept at 4  35,921 and 34,511 cells (specification,
                                     section 12)
 Core of 582.228 x 146.88 um, not    sized from the measured synthesis area at

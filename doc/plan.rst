@@ -480,11 +480,11 @@ height leaves the row and track grid, so the core stays as derived.
 
 The first estimate was 50,000 cells, with LANES to be set from the first
 synthesis count to the value nearest that size which meets the bin budget.
-The full RTL is about twice that. Synthesis of the frozen RTL gives 96,804
-cells (run r08), and the routed layout holds about 121,000 logic instances
-once scan flops, clock trees and hold buffers are in (120,913 in run r07).
-The planned size is therefore the measured count, 96,804 cells, within the
-sign-off ceiling of 100,000.
+The full RTL is about twice that. Synthesis of the frozen RTL gives 96,794
+cells as the sign-off command counts them, and the routed layout holds
+112,518 logic instances once scan flops, clock trees and hold buffers are in
+(both run r10). The planned size is therefore the measured count, 96,794
+cells, within the sign-off ceiling of 100,000.
 
 The cells of each unit are given below. They come from a synthesis that keeps
 the units' borders (``make unit-counts``, 91,001 cells in all, run r08),
@@ -639,7 +639,8 @@ kit 1.1 Liberty and extraction rules. Its frozen table starts from the frozen
 routed DEF and keeps ports, logic, clock tree, placement, pins, pin order and
 outline. A goal holds the cells added, removed and moved to 4% of the frozen
 layout's logic instances, and a planted SLVT flip-flop in a copy of the
-ECO's DEF must fail the banned-cell count.
+ECO's DEF must fail the banned-cell count. The frozen layout of run r10
+holds 112,518 logic instances, so the budget is 4,500 cells.
 
 14 Limitations
 ===============

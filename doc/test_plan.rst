@@ -78,15 +78,21 @@ figures before and after the tests of section 4. Coverage was not measured
 before them, and the bench time is the simulator's run time summed over the
 runs.
 
-=========================================  ==========  ==========  ==========
-Figure                                     Bar         Before      After
-=========================================  ==========  ==========  ==========
-mutants caught, drawn over all modules     26 of 30    27          28
-mutants caught, control logic              14 of 20    18          19
-line coverage                              90%         n/a         99.4%
-branch coverage                            90%         n/a         98.9%
-bench time, all runs                       40 s        25.8 s      28.4 s
-=========================================  ==========  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========
+Figure                                     Bar         Before      After       Run r10
+=========================================  ==========  ==========  ==========  ==========
+mutants caught, drawn over all modules     26 of 30    27          28          28
+mutants caught, control logic              14 of 20    18          19          20
+line coverage                              90%         n/a         99.4%       99.4%
+branch coverage                            90%         n/a         98.9%       98.9%
+bench time, all runs                       40 s        25.8 s      28.4 s      29.4 s
+=========================================  ==========  ==========  ==========  ==========
+
+The last column is the whole sign-off of the frozen build, after the RTL
+change of run r08. In its control draw the sign-off command proved mutant
+101 equivalent, as section 5.3 argues, and drew another in its place, and
+all 20 were caught.
+Mutants 9 and 17 survived as before.
 
 4 Survivors and added tests
 ===========================

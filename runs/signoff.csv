@@ -1,16 +1,16 @@
 name,figure,value
 siskin_acq,bench_bin_lane_cycles,50752
 siskin_acq,bench_corr_latency_cycles,13
-siskin_acq,cell_area_um2,16793.5
+siskin_acq,cell_area_um2,16102.4
 siskin_acq,core_area_um2,85517.6
 siskin_acq,die_area_um2,88686.1
 siskin_acq,excepted_endpoints,1112
 siskin_acq,exceptions,12
-siskin_acq,hold_slack_ns,0.010771
+siskin_acq,hold_slack_ns,0.01168
 siskin_acq,max_delays_ns,0.943
 siskin_acq,period_ns,0.943
-siskin_acq,power_mw,82.5277
-siskin_acq,setup_slack_ns,0.026483
-siskin_acq,synth_cells,98183
+siskin_acq,power_mw,82.2633
+siskin_acq,setup_slack_ns,0.036661
+siskin_acq,synth_cells,96794
 siskin_acq,timed_endpoints,69319
-siskin_acq,wire_length_um,1.37247e+06
+siskin_acq,wire_length_um,1.33916e+06
