@@ -12,19 +12,21 @@ Siskin-ACQ integration
 ``siskin_acq`` is delivered as a hard block on ASAP7. Its die is
 586.548 x 151.2 um (88,686 um2) around a core of 582.228 x 146.88 um, with
 a margin of 2.16 um on every side. It holds ten SRAM macros in one wall
-along the north edge and 120,913 placed logic instances (run r07). The core
+along the north edge and 112,518 placed logic instances (run r10). The core
 clock ``clk`` runs at 1.06 GHz (943 ps) and the front-end clock ``fe_clk``
 at 65.536 MHz (15.258 ns), asynchronous to it. Function, ports and packets
 are given in *Siskin-ACQ interface*, and floorplan and clocking in
 *Siskin-ACQ specification*, sections 2 and 11.
 
-Every view described here comes from the frozen build, the routed layout
-of run r07. Its own reports give the same routed slack as r07 (+19.8 ps
-setup and +11.0 ps hold at SS in the flow's constraints). The views are
-written by ``make handoff`` into ``build/handoff/frozen``. Figures taken
-from the views name them, and other figures name the sign-off run. A figure
-that rests on the SRAMs' Liberty view, which exists for the typical corner
-only, is marked as an estimate.
+Two builds are delivered. The frozen build is the routed layout of run r10
+with the views of kit release 1.0. Its own reports give +30.1 ps setup at SS
+and +12.5 ps hold in the flow's constraints. The ECO build is the same
+layout brought to kit release 1.1 (run r11, section 10) and carries that
+release's Liberty and extraction. Figures in sections 2 to 9 are the frozen
+build's unless they name the ECO build. Figures taken from the views name
+them, and other figures name the sign-off run. A figure that rests on the
+SRAMs' Liberty view, which exists for the typical corner only, is marked as
+an estimate.
 
 2 Pins
 ======
@@ -42,22 +44,22 @@ edge, as the pin order file of the frozen build gives them.
 Edge   Order    Ports                                            Layers  y (um)
 =====  =======  ===============================================  ======  ==================
 west   1-12     ``scan_in[1:9]``, ``scan_in[13:15]``             M4, M6  4.044 to 4.620
-west   13       ``fe_rst_n``                                     M6      102.480
-west   14       ``fe_valid``                                     M6      104.784
-west   15-23    ``fe_data[7:0]``, ``fe_clk`` (order 16)          M4, M6  110.700 to 114.000
+west   13       ``fe_rst_n``                                     M6      99.920
+west   14       ``fe_valid``                                     M4      101.580
+west   15-23    ``fe_data[7:0]``, ``fe_clk`` (order 18)          M4, M6  104.144 to 107.728
 west   24-27    ``scan_in[0]``, ``scan_in[10:12]``               M4, M6  146.988 to 147.152
-east   1-16     ``scan_out[15:0]``                               M4, M6  34.956 to 37.068
-east   17-80    ``m_axis_tdata[63:0]``, bit 63 first             M4      44.076 to 50.124
-east   81       ``m_axis_tlast``                                 M6      51.920
-east   82       ``m_axis_tready``                                M4      52.428
-east   83       ``s_axis_tvalid``                                M4      56.556
-east   84-150   ``s_axis_tdata[63:0]``, bit 63 first, with       M4, M6  57.420 to 63.468
-                ``s_axis_tlast`` (85), ``m_axis_tvalid`` (108)
-                and ``s_axis_tready`` (131) on M6
-east   151      ``clk``                                          M4      70.092
-east   152      ``scan_en``                                      M4      78.636
-east   153      ``rst_n``                                        M6      102.096
-east   154      ``test_mode``                                    M6      102.608
+east   1-16     ``scan_out[15:0]``                               M4, M6  41.196 to 44.240
+east   17-80    ``m_axis_tdata[63:0]``, bit 63 first             M4      45.900 to 51.948
+east   81       ``m_axis_tready``                                M4      52.908
+east   82       ``m_axis_tlast``                                 M4      53.196
+east   83       ``s_axis_tvalid``                                M6      56.144
+east   84-150   ``s_axis_tdata[63:0]``, bit 63 first, with       M4, M6  56.528 to 63.468
+                ``s_axis_tlast`` (84), ``m_axis_tvalid`` (102)
+                and ``s_axis_tready`` (111) on M6
+east   151      ``clk``                                          M4      70.476
+east   152      ``scan_en``                                      M4      78.732
+east   153      ``rst_n``                                        M4      99.756
+east   154      ``test_mode``                                    M6      100.176
 =====  =======  ===============================================  ======  ==================
 
 The west pins stand at x = 0 and the east pins at x = 586.548 um. An M4 pin
@@ -99,14 +101,15 @@ at a transition of 20 ps on the clock pin, without derates).
 ==========  =====================  =====================  =====================
 Clock       FF (ps)                TT (ps)                SS (ps)
 ==========  =====================  =====================  =====================
-``clk``     298.6 to 346.7 (est.)  368.3 to 432.1         487.5 to 579.4 (est.)
-``fe_clk``  58.8 to 64.7           71.6 to 78.4           92.5 to 101.4
+``clk``     265.3 to 311.9 (est.)  323.2 to 379.9         423.8 to 501.6 (est.)
+``fe_clk``  117.4 to 123.6         144.6 to 151.4         190.0 to 198.3
 ==========  =====================  =====================  =====================
 
 The SRAM macros' clock pins hang on the same tree as the registers, and
 their load comes from the typical view at every corner, so the ``clk``
 latencies at FF and SS are estimates. The registers on port paths stand
-within 21 ps of their mean arrival (sign-off run r07, limit 30 ps).
+within 18 ps of their mean arrival in both modes and at every corner
+(sign-off run r10, limit 47 ps in mode func).
 
 Because ``clk`` reaches the port registers about half a period after the
 pin, the pin-referred setup of the stream inputs is negative and their hold
@@ -115,10 +118,10 @@ early by about the block's latency, or the top pays for the difference
 with hold delay on every stream input.
 
 The models also give the minimum period of each clock inside the block:
-608.7, 658.7 and 923.2 ps for ``clk`` and 373.9, 493.3 and 714.4 ps for
+587.8, 654.3 and 912.9 ps for ``clk`` and 263.9, 339.4 and 489.1 ps for
 ``fe_clk`` at FF, TT and SS. These count the memory read paths, so they
-are estimates at every corner. The minimum pulse width at SS is 164.6 ps
-on ``clk`` and 75.4 ps on ``fe_clk``.
+are estimates at every corner. The minimum pulse width at SS is 156.7 ps
+on ``clk`` and 96.8 ps on ``fe_clk``.
 
 4 Resets
 ========
@@ -151,9 +154,12 @@ In mode func the raw resets are bounded by one core period (943 ps) from the
 pin, with no hold check, because the synchronizers retime their release.
 The models give this bound as setup arcs on ``rst_n`` and ``fe_rst_n`` to
 both clocks, and give the asynchronous clear of ``s_axis_tready`` and
-``m_axis_tvalid`` as a combinational arc from ``rst_n`` (at most 218, 262
-and 342 ps at FF, TT and SS). In test mode the synchronizers are bypassed
+``m_axis_tvalid`` as a combinational arc from ``rst_n`` (at most 213, 274
+and 382 ps at FF, TT and SS). In test mode the synchronizers are bypassed
 and the tester drives both resets as data on the shift clocks (section 7).
+The models also carry hold arcs on both resets. These are the removal
+checks of mode shift, which the layout's constraints keep, and they are
+pessimistic in mode func, which has no hold check on the resets.
 
 5 Stream packet rule
 ====================
@@ -210,23 +216,25 @@ hold include the block's derates, and the delays do not (section 9).
 ===================================  =========  =============  =============  =============
 Ports                                Figure     FF (ps)        TT (ps)        SS (ps)
 ===================================  =========  =============  =============  =============
-stream inputs to ``clk``             setup      -55            -81            -114
-(``s_axis_t*``, ``m_axis_tready``)   hold       232            288            388
-stream outputs from ``clk``          clock to   507 (379)      620 (479)      827 (649)
+stream inputs to ``clk``             setup      -52            -54            -40
+(``s_axis_t*``, ``m_axis_tready``)   hold       222            278            381
+stream outputs from ``clk``          clock to   433 (347)      541 (433)      727 (579)
 (``m_axis_t*``, ``s_axis_tready``)   output
-``fe_data``, ``fe_valid`` to         setup      52             83             138
-``fe_clk``                           hold       32             37             40
-``scan_in[0:14]`` to ``clk``         setup      -179           -205           -244
-                                     hold       259            305            386
-``scan_in[15]`` to ``fe_clk``        setup      -4             0              4
-                                     hold       33             38             50
-``scan_out[0:14]`` from ``clk``      clock to   466 (377)      602 (477)      839 (649)
+``fe_data``, ``fe_valid`` to         setup      7              28             67
+``fe_clk``                           hold       88             106            129
+``scan_in[0:14]`` to ``clk``         setup      -145           -161           -183
+                                     hold       228            270            341
+``scan_in[15]`` to ``fe_clk``        setup      -42            -45            -51
+                                     hold       79             93             115
+``scan_out[0:14]`` from ``clk``      clock to   428 (343)      549 (428)      759 (573)
                                      output
-``scan_out[15]`` from ``fe_clk``     clock to   368 (352)      487 (471)      705 (660)
+``scan_out[15]`` from ``fe_clk``     clock to   401 (386)      528 (510)      758 (715)
                                      output
-``scan_en`` to ``clk``               hold       236            276            352
-``rst_n`` to ``clk``                 setup      203            268            400
-``fe_rst_n`` to ``fe_clk``           setup      401            549            808
+``scan_en`` to ``clk``               hold       212            244            302
+``rst_n`` to ``clk``                 setup      208            270            393
+                                     hold       199            239            301
+``fe_rst_n`` to ``fe_clk``           setup      290            360            494
+                                     hold       57             75             101
 ===================================  =========  =============  =============  =============
 
 No port path passes through an SRAM macro, so none of these figures rests
@@ -244,7 +252,7 @@ on the east edge. Chains 0 to 14 hold the ``clk`` registers and chain 15 the
 ``fe_clk`` registers, and no chain mixes domains or ends on a
 synchronizer's first stage. The chain lengths below come from the scan
 stitch of the frozen build and were shifted through in full by the
-project's own checks (run r07).
+project's own checks (run r10).
 
 =============  ==========  =======  =================================
 Chains         Clock       Length   Pattern at ``scan_out``
@@ -262,9 +270,9 @@ reset, and ``scan_en`` is the test enable of every clock gate. Both are
 static. In mode func they are held low, and in mode shift both are high.
 Capture cycles, with ``test_mode`` high and ``scan_en`` low, are no mode
 of their own. Their function paths are timed by mode func at its shorter
-period and the reset bypass by mode shift. ``scan_en`` reaches 16,073 sinks
-through a tree of 1,245 buffers inside the block (frozen build), and its
-pin load is 2.36 fF at TT.
+period and the reset bypass by mode shift. ``scan_en`` reaches 16,041 sinks
+through a tree of 1,331 buffers inside the block (frozen build), and its
+pin load is 3.45 fF at TT.
 
 8 Supplies
 ==========
@@ -286,49 +294,76 @@ Below the M9 straps, the grid has M8 straps at the same pitch, M7 straps
 for the via arrays, M5 and M6 straps at 5.4 um and M1 and M2 rails. Each
 macro's M4 supply pins are joined by M5 straps across the macro.
 
-The static IR drop inside the block, fed at its M9 pins, was 1.31% of the
-supply (9.2 mV) in sign-off run r07, at TT in mode func and 82.5 mW. Of the
-3% allowed from the supply to the cells, 1.69% (11.8 mV at 0.70 V) is left
-for the SoC grid down to the block's M9 pins. Both figures are estimates,
-because 58.1 mW of that power is the memories', which rests on their
-typical view and on the power that the sign-off configuration assumes for
-them. The average current at that power is about 118 mA.
+The static IR drop inside the block, fed at its M9 pins, was 1.30% of the
+supply (9.1 mV) on ``VDD`` and 1.17% (8.2 mV) on ``VSS`` in sign-off run
+r10, at TT in mode func and 82.3 mW. Of the 3% allowed from the supply to
+the cells, 1.70% (11.9 mV at 0.70 V) is left for the SoC grid down to the
+block's M9 pins. Both figures are estimates, because 58.1 mW of that power
+is the memories', which rests on their typical view and on the power that
+the sign-off configuration assumes for them. The average current at that
+power is about 118 mA.
 
 9 Views
 =======
 
-The views of the frozen build, made by ``make handoff``, are listed below
-with the corner of each and what it leaves out. ``SHA256SUMS`` in the same
-folder holds their checksums. Times are in ps and capacitances in fF.
+Each build has its own set of views, written by its own make target into
+its own folder. The table below gives the source of each set.
 
-=========================  ========  =======  ==============================================
-File                       Corner    Size     Content
-=========================  ========  =======  ==============================================
-``siskin_acq.gds``         any       179 MB   Routed and filled layout, a copy of the
-                                              flow's GDS. The SRAM macros are empty cells,
-                                              whose layout the integrator merges.
-``siskin_acq.v``           any       24 MB    Routed netlist with fill, decap and tap
-                                              cells, without supply connections.
-``siskin_acq.spef``        SS, TT,   201 MB   Parasitics of the routed layout. The kit has
-                           FF                 one set of extraction rules, so one
-                                              extraction serves every corner.
-``siskin_acq.lef``         any       33 kB    Abstract with the die size, 181 signal pins,
-                                              the M9 supply straps and obstructions over
-                                              the whole die on M1 to M9, without antenna
-                                              data.
-``siskin_acq_func.sdc``    any       2.0 MB   Constraints of mode func as the timer holds
-                                              them, written out plain with every list
-                                              expanded. Port delays refer to a register's
-                                              clock pin near the mean arrival.
-``siskin_acq_shift.sdc``   any       2.0 MB   The same for mode shift.
-``siskin_acq_SS.lib``      SS        0.49 MB  Timing model with setup and hold at the
-``siskin_acq_TT.lib``      TT        0.50 MB  inputs, clock-to-output, clock tree paths,
-``siskin_acq_FF.lib``      FF        0.50 MB  minimum period and pulse width, without
-                                              power. The SRAMs come from their typical
-                                              view (estimates as marked in sections 3
-                                              and 8).
-``siskin_acq_pins.csv``    any       14 kB    Pin order (section 2.2).
-=========================  ========  =======  ==============================================
+==========  =====  ===========  ===========  ==================================
+Build       Run    Stage        Kit release  Target and folder
+==========  =====  ===========  ===========  ==================================
+frozen      r10    ``6_final``  1.0          ``make handoff``,
+                                             ``build/handoff/frozen``
+ECO         r11    ``6_eco``    1.1          ``make handoff-eco``,
+                                             ``build/handoff/eco``
+==========  =====  ===========  ===========  ==================================
+
+The frozen views are timed with the Liberty of kit release 1.0 and carry
+its extraction. The ECO views are timed with the Liberty of kit release
+1.1, which marks the banned cells ``dont_use`` and leaves every cell's
+timing as it was, and carry an extraction with the release's raised wire
+capacitance (section 10). An SoC built on kit release 1.1 must therefore
+take the ECO build's views. The files of each set are listed below with the
+corner of each, its size in both builds and what it leaves out.
+``SHA256SUMS`` in each folder holds the checksums of its set. Times are in
+ps and capacitances in fF.
+
+=========================  ========  =======  =======  =====================================
+File                       Corner    Frozen   ECO      Content
+=========================  ========  =======  =======  =====================================
+``siskin_acq.gds``         any       173 MB   173 MB   Routed and filled layout, a copy of
+                                                       the build's GDS. The SRAM macros are
+                                                       empty cells, whose layout the
+                                                       integrator merges.
+``siskin_acq.v``           any       24 MB    24 MB    Routed netlist with fill, decap and
+                                                       tap cells, without supply
+                                                       connections.
+``siskin_acq.spef``        SS, TT,   192 MB   198 MB   Parasitics of the routed layout.
+                           FF                          Each kit release has one set of
+                                                       extraction rules, so one extraction
+                                                       serves every corner.
+``siskin_acq.lef``         any       33 kB    33 kB    Abstract with the die size, 181
+                                                       signal pins, the M9 supply straps
+                                                       and obstructions over the whole die
+                                                       on M1 to M9, without antenna data.
+``siskin_acq_func.sdc``    any       2.0 MB   2.0 MB   Constraints of mode func as the
+                                                       timer holds them, written out plain
+                                                       with every list expanded. Port
+                                                       delays refer to a register's clock
+                                                       pin near the mean arrival.
+``siskin_acq_shift.sdc``   any       2.0 MB   2.0 MB   The same for mode shift.
+``siskin_acq_SS.lib``      SS        0.49 MB  0.49 MB  Timing model with setup and hold at
+``siskin_acq_TT.lib``      TT        0.50 MB  0.50 MB  the inputs, clock-to-output, clock
+``siskin_acq_FF.lib``      FF        0.50 MB  0.50 MB  tree paths, minimum period and pulse
+                                                       width, without power. The SRAMs come
+                                                       from their typical view (estimates
+                                                       as marked in sections 3 and 8).
+``siskin_acq_pins.csv``    any       14 kB    14 kB    Pin order (section 2.2).
+=========================  ========  =======  =======  =====================================
+
+The abstract and the pin order file are the same in both builds, byte for
+byte. The constraints differ only in the register clock pin that each port
+delay refers to, which follows each build's own clock arrival.
 
 Each Liberty model is written in a session with its own corner's libraries
 alone, because with several corners loaded the fast model would take the
@@ -342,23 +377,149 @@ block's derates (5% on cells and nets, 10% on the SRAMs). The clock tree
 paths and clock-to-output delays come without them, and are the same when
 the model is written from constraints without derates (TT, frozen build).
 The top should therefore derate the block's delays as its own cells and
-leave the constraints as they stand. The models leave out the constraints' path exceptions given with
-``-through`` or ``-to``. These are the crossing bounds, which lie inside
-the block, and the cut between ``clk`` and ``fe_clk`` through ``scan_en``
-and ``test_mode``, so those two pins carry hold arcs to both clocks. The
-model's area (41,904 um2) is that of the placed cells and macros, and the
-footprint is the LEF's.
+leave the constraints as they stand. The models leave out the constraints'
+path exceptions given with ``-through`` or ``-to``. These are the crossing
+bounds, which lie inside the block, and the cut between ``clk`` and
+``fe_clk`` through ``scan_en`` and ``test_mode``, so those two pins carry
+hold arcs to both clocks. The model's area (41,213 um2, and 0.47 um2 more
+in the ECO build) is that of the placed cells and macros, and the footprint
+is the LEF's.
 
-Both SDC files read back without a warning on the frozen build and give
-the same slack at SS as the constraints they were written from (+19.75 ps
-setup and +32.95 ps hold in mode func, +437.18 ps and +32.95 ps in mode
+Both SDC files of the frozen build read back without a warning and give
+the same slack at SS as the constraints they were written from (+30.11 ps
+setup and +36.77 ps hold in mode func, +406.04 ps and +36.77 ps in mode
+shift). Those of the ECO build do the same with the kit 1.1 views
+(+20.44 ps and +37.03 ps in mode func, +391.78 ps and +37.03 ps in mode
 shift). ``make handoff`` checks the views before it ends: the abstract's
 pins against the planned edges and layers, the supply straps on M9, the pin
 order against the abstract, arcs to ``clk`` or ``fe_clk`` at every port of
 each model, and a clock latency and clock-to-output that rise from FF to TT
-to SS.
+to SS. Every check passes on both builds.
 
 10 ECO
 ======
 
-The kit 1.1 ECO is described here when it lands.
+Kit release 1.1 came after the RTL freeze. It bans inverters and buffers
+below x1 drive and every SLVT flip-flop, latch and clock gate, and raises
+wire capacitance per unit length by 10% on M1 to M3 and by 15% on M4 to M7,
+in the layer RC and in the extraction rules alike. Cell timing, the macros'
+views and the DRC and LVS decks are unchanged (*Siskin-ACQ specification*,
+section 13). The ECO build of run r11 brings the frozen layout of run r10
+to this release. Every figure in this section is from run r11 unless it
+names another.
+
+10.1 Frozen layout under kit 1.1
+--------------------------------
+
+The frozen layout was extracted with the kit 1.1 rules and timed with its
+Liberty, one mode and corner a session. None of its 337,799 standard cells
+is banned, and it meets setup and hold in both modes at every corner. The
+table below gives its worst slacks.
+
+=====  ======  ==========  ==========  ===========
+Mode   Corner  Setup WNS   Hold WNS    Slew misses
+=====  ======  ==========  ==========  ===========
+func   SS      +20.4 ps    +37.0 ps    2
+func   TT      +172.3 ps   +22.5 ps    0
+func   FF      +209.6 ps   +12.9 ps    0
+shift  SS      +391.8 ps   +37.0 ps    2
+shift  TT      +584.4 ps   +22.5 ps    0
+shift  FF      +687.3 ps   +12.9 ps    0
+=====  ======  ==========  ==========  ===========
+
+Under kit release 1.0 the same timing gives +30.1 ps of setup at SS in
+mode func, so the raised capacitance costs 9.7 ps there. The only misses
+are two slew limits at SS, at the port buffers of ``s_axis_tdata[36]`` and
+``s_axis_tdata[37]``. Their port nets run 272 and 250 um from the east
+edge into the core, and with the raised capacitance the buffers' inputs see
+transitions of 325.6 and 322.4 ps against a limit of 320 ps. No
+capacitance or fanout limit is missed.
+
+10.2 Changes
+------------
+
+The ECO repairs slew with 10% of each limit in hand, because the
+sign-off's extraction can read a transition a few ps higher than the ECO's
+own timing. It swapped one hold buffer (BUFx2_ASAP7_75t_R) for its SLVT
+twin of the same footprint, and put one buffer on each of six input port
+nets (``s_axis_tdata`` bits 26, 29, 33, 36, 37 and 38), between the pin and
+its port buffer, in free sites with every other cell locked. The table
+below counts the changes against the budget of 4,500, which is 4% of the
+frozen layout's 112,518 logic instances.
+
+==============================  ======
+Change                          Cells
+==============================  ======
+banned cells swapped            0
+other cells swapped in place    1
+cells added                     6
+cells removed                   0
+cells moved                     0
+added, removed and moved        6
+==============================  ======
+
+The new buffers are two BUFx3 and four BUFx2, and none is banned. They
+displaced 9 of the 217,431 fill cells of the frozen layout, and 13 fill
+cells were placed around them. Twelve nets were routed again, with no
+router violation left. After the ECO no slew, capacitance or fanout limit
+is missed in the ECO's own timing. The worst slacks are those of the table
+in section 10.1, except setup at TT in mode func (+172.1 ps) and at FF in
+mode func (+209.7 ps).
+
+The ECO's partial sign-off (run r11) judged the ECO build with the kit 1.1
+Liberty and extraction. Its frozen check compares the layout with the
+frozen DEF of run r10 and finds no change of ports, logic, clock tree,
+placement, pins, pin order or outline, and the ten macros stand where they
+stood. The table below gives the checks that it ran.
+
+============  ================  ==============================================
+Check         Result            Figures
+============  ================  ==============================================
+frozen        7 of 7 passed     0 changes
+slack         45 of 45 passed   setup +31.4 ps at SS, hold +11.9 ps at FF
+electrical    13 of 13 passed   worst slew 299.1 ps at SS (limit 320 ps)
+clocks        16 of 16 passed   port registers within 19 ps of their mean
+                                arrival, clock slew 29.0 ps at TT
+placement     4 of 4 passed
+routing       6 of 6 passed     0 opens, shorts and rule violations
+faults        1 of 1 passed     a planted SLVT flip-flop fails the
+                                banned-cell count
+goals         3 of 5, error     6 cells changed (at most 4,500), die area
+============  ================  ==============================================
+
+The run is not signed off. Its goals check ends in error, because the two
+bench goals (cycles per bin and correlator latency) take their figures
+from the bench, which a partial run leaves out. The checks that it does not
+run, among them DRC, LVS, IR drop, power, equivalence and the bench, are
+unchecked on the ECO build.
+
+10.3 Views of the ECO build
+---------------------------
+
+The ECO build's views differ from the frozen build's mainly through the
+kit 1.1 extraction, because the cells' timing is unchanged and the new
+buffers lie on data nets only. The raised wire capacitance slows the clock
+tree and the port paths, so the clock arrives later at the port registers.
+The clock-to-output delays grow by about as much as the latency, the
+pin-referred setup of the inputs falls and their hold requirement grows.
+The table below compares some figures of the two SS models.
+
+===================================  ==============  ==============  ============
+Figure at SS (ps)                    Frozen          ECO             Change
+===================================  ==============  ==============  ============
+``clk`` latency (est.)               423.8 to 501.6  446.6 to 528.4  +22.8, +26.8
+``fe_clk`` latency                   190.0 to 198.3  197.0 to 205.6  +7.0, +7.3
+``m_axis_tvalid`` clock-to-output    724.6           756.2           +31.6
+``scan_out[0]`` clock-to-output      663.3           693.4           +30.1
+``s_axis_tvalid`` setup              -108.0          -124.6          -16.6
+``s_axis_tvalid`` hold               243.2           262.7           +19.6
+``fe_data[0]`` setup                 -64.0           -70.1           -6.1
+``clk`` minimum period (est.)        912.9           922.6           +9.7
+===================================  ==============  ==============  ============
+
+Across the rows of section 6.2 the ECO build's SS figures differ from the
+frozen build's by at most 42 ps, the largest change being the
+clock-to-output of ``scan_out``. A top that was closed with the frozen views
+must be timed again with the ECO views and its own kit 1.1 extraction. The
+early arrival that its ``clk`` tree needs at the pin (section 3.1) grows
+by about 27 ps at SS.

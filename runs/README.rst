@@ -94,13 +94,54 @@ and fill.
      - 0
      - 16,794
      - `r07 <r07_memory_clocks.rst>`_
+   * - r08
+     - rtl check alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `r08 <r08_rtl_names.rst>`_
+   * - r09
+     - slack and electrical checks
+     - +25.4
+     - 0
+     - +10.7
+     - 349 tracks
+     - 0
+     - not recorded
+     - `r09 <r09_hold_buffers.rst>`_
+   * - r10
+     - whole sign-off
+     - +36.7
+     - 0
+     - +11.7
+     - 588 tracks
+     - 0
+     - 16,102
+     - `r10 <r10_signoff.rst>`_
+   * - r11
+     - ECO, sign-off checks in part
+     - +31.4
+     - 0
+     - +11.9
+     - n/a
+     - 0
+     - 16,103
+     - `r11 <r11_eco.rst>`_
 
 2 Pictures
 ==========
 
-``siskin_acq_units.png`` shows the logic cells of the frozen build (the
-routed layout of r07) with each unit in its own colour and its share of the
-cell area in the legend. It is generated from the routed DEF by
+``siskin_acq_routed.png`` shows the routed layout of the frozen build (run
+r10). It is the picture that ``make final`` draws (``flow/picture.tcl``),
+reduced to 1,200 pixels and 64 colours with ImageMagick
+(``convert -resize 1200x -colors 64``) to keep it small.
+
+``siskin_acq_units.png`` shows the logic cells of the frozen build (run
+r10) with each unit in its own colour and its share of the cell area in
+the legend. It is generated from the routed DEF by
 ``scripts/unit_picture.py`` (``make picture-units``). Registers and other
 named cells belong to the unit that their name begins with. Synthesis
 leaves the logic between them unnamed, so each such cell is given the unit
