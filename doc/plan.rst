@@ -365,8 +365,11 @@ cycle.
 Every functional flip-flop is a scan flip-flop on one of 16 chains at 100 MHz.
 Chains 0 to 14 hold the clk domain and are balanced to within one flip-flop,
 and chain 15 holds the fe_clk domain. No chain mixes domains or ends on a
-synchronizer's first stage. ASAP7's scan flip-flop gives only QN, so every
-chain inverts at each stage. ``test_mode`` bypasses the reset synchronizers and
+synchronizer's first stage. The chains are stitched by location after the
+first global placement and ordered again, each within its own flip-flops,
+leaf by leaf once the clock tree is built, so that a link between two
+flip-flops mostly stays on one clock leaf and needs no hold buffer. ASAP7's
+scan flip-flop gives only QN, so every chain inverts at each stage. ``test_mode`` bypasses the reset synchronizers and
 ``scan_en`` is the test enable of every clock gate.
 
 10 Timing budgets
@@ -466,14 +469,15 @@ core at 50%                                             85,660
 
 The height is 84.24 + *n* x 2.16 um, so that the lower edge of the wall lies
 on the row and M4 track grid, which gives 146.88 um and a width of
-582.228 um. The routed run r07 replaced the estimates by measurement:
-16,794 um2 of standard cells in 120,913 instances, with 767 tree buffers
-(ten of them for the memories) and 12,077 hold buffers, which gives 49.7%
-utilization without fill. Of the hold buffers 5,281 stand in chains that end
-at a scan input and 20 at a memory input, so the memory inputs cost far fewer
-hold cells than the review feared, while the scan links and other short
-paths cost more. Exactly 50% at 4:1 would ask for 583.2 x 145.8 um, whose
-height leaves the row and track grid, so the core stays as derived.
+582.228 um. The routed runs replaced the estimates by measurement. Run
+r07 held 16,794 um2 of standard cells in 120,913 instances, with 767 tree
+buffers and 12,077 hold buffers, about 5,300 of them on scan paths and
+4,600 at memory inputs (run r09), which gave 49.7% utilization without
+fill. With the chains ordered by clock leaf, the frozen build of run r10
+holds 16,102 um2 in 112,518 instances, with 821 tree buffers and 6,190 hold
+buffers, which gives 48.9%. Exactly 50% at 4:1 would ask for
+583.2 x 145.8 um, whose height leaves the row and track grid, so the core
+stays as derived.
 
 12 Size
 =======
