@@ -540,7 +540,7 @@ Both meet the bin budget of 54,000 lane cycles, but two lanes double the
 time of every Doppler search, and the engine's address generator and memory
 schedule are written for four lanes only. LANES stays 4, the planned value.
 The figure at LANES = 4 is the one measured by the bench's workload run
-(50,752, sign-off run r07).
+(50,752, sign-off run r10).
 
 13 Kit release 1.1 ECO
 ======================
