@@ -268,15 +268,19 @@ worst-paths: $(FINAL_DB)
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Eight jobs peaked at about 25 GB at this size (run r07). SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv.
+# Both builds are judged, the frozen one and the kit 1.1 ECO on it, one
+# whole sign-off at a time. Eight jobs peaked at about 25 GB at this size
+# (run r07). SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv,
+# and --release applies the release bars.
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_FLAGS       ?=
 
 signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) banned-cells DEF=$(ECO_DEF) || status=1; \
 	exit $$status
 
 clean-flow:

@@ -130,4 +130,8 @@ eco: $(ECO_GDS) $(ECO_PICTURE) $(call eco_reports,after)
 	cat $(ECO_DIR)/reports/eco_changes.txt
 	@for report in $(call eco_reports,after); do echo "== $$report"; grep -E "^(setup|hold) " $$report; done
 
+# The whole sign-off judges the ECO after the frozen build.
+ECO_SIGNOFF_CONFIG  = signoff/siskin_acq_eco.toml
+signoff: eco
+
 .PHONY: kit11 eco-before eco

@@ -102,8 +102,11 @@ Open:
   frozen, goals, faults, placement, routing, parasitics and corners on the
   ECO. All passed but goals, whose two bench goals ended in error because
   the bench was not part of that run.
-- `make signoff` builds and judges the frozen build only. The ECO is built
-  by `make eco` and judged by `signoff run signoff/siskin_acq_eco.toml`.
+- `make signoff` now also builds the ECO and runs its whole sign-off after
+  that of the frozen build, one at a time. In that form it has not been run:
+  run r10 ran it at commit d4492de, when it judged the frozen build alone.
+  A whole sign-off of the ECO alone was started once and stopped when the
+  machine ran out of memory, so no figure of it is given.
 - A trial that hangs each memory's clock buffer one level higher cut hold
   buffers to 4,091 and raised setup slack at SS to +90.5 ps, but its clocks
   check did not finish, so it is not in the frozen build (r09, section 5).
@@ -155,7 +158,7 @@ calls it. On a clean checkout of commit ecb6188 it took 17 minutes and passed.
 | `make cts` | clock trees with the memories on the register tree, scan chains ordered by leaf, repair at SS and FF |
 | `make route` | global route, repair, detailed route |
 | `make final` | repair on extracted wires, fill, DEF, netlist, SPEF, GDS and picture in `build/flow` |
-| `make signoff` | `make final`, then the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `make final` and `make eco`, then the whole sign-off of each build and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 | `make own-checks` | scan shift, four-state, layout figures and banned cells on the final layout |
 | `make worst-paths` | the worst setup and hold paths with cell, wire and layer shares |
 | `make kit11` | kit release 1.1 copies in `build/kit11` |
