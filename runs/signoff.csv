@@ -14,3 +14,19 @@ siskin_acq,setup_slack_ns,0.036661
 siskin_acq,synth_cells,96794
 siskin_acq,timed_endpoints,69319
 siskin_acq,wire_length_um,1.33916e+06
+siskin_acq_eco,bench_bin_lane_cycles,50752
+siskin_acq_eco,bench_corr_latency_cycles,13
+siskin_acq_eco,cell_area_um2,16102.9
+siskin_acq_eco,core_area_um2,85517.6
+siskin_acq_eco,die_area_um2,88686.1
+siskin_acq_eco,eco_cells_changed,6
+siskin_acq_eco,excepted_endpoints,1112
+siskin_acq_eco,exceptions,12
+siskin_acq_eco,hold_slack_ns,0.01193
+siskin_acq_eco,max_delays_ns,0.943
+siskin_acq_eco,period_ns,0.943
+siskin_acq_eco,power_mw,82.7383
+siskin_acq_eco,setup_slack_ns,0.031374
+siskin_acq_eco,synth_cells,96794
+siskin_acq_eco,timed_endpoints,69319
+siskin_acq_eco,wire_length_um,1.33906e+06
