@@ -97,7 +97,7 @@ test-handoff:
 PYTHON_EXE         ?= $(PYTHON)
 UNITS_PICTURE       = runs/siskin_acq_units.png
 UNITS_DEF          ?= $(FLOW_DIR)/6_final.def
-UNITS_TITLE        ?= siskin_acq, frozen build (layout of run r07): logic cells by unit
+UNITS_TITLE        ?= siskin_acq, frozen build: logic cells by unit
 
 picture-units:
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(UNITS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \

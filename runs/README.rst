@@ -142,7 +142,8 @@ reduced to 1,200 pixels and 64 colours with ImageMagick
 ``siskin_acq_units.png`` shows the logic cells of the frozen build (run
 r10) with each unit in its own colour and its share of the cell area in
 the legend. It is generated from the routed DEF by
-``scripts/unit_picture.py`` (``make picture-units``). Registers and other
+``scripts/unit_picture.py`` (``make picture-units UNITS_TITLE="siskin_acq,
+frozen build (run r10): logic cells by unit"``). Registers and other
 named cells belong to the unit that their name begins with. Synthesis
 leaves the logic between them unnamed, so each such cell is given the unit
 of the nearest named cell that it drives, and the borders between units
