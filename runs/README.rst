@@ -130,12 +130,21 @@ and fill.
      - 0
      - 16,103
      - `r11 <r11_eco.rst>`_
+   * - r12
+     - ECO, whole sign-off
+     - +31.4
+     - 0
+     - +11.9
+     - n/a
+     - 0
+     - 16,103
+     - `r12 <r12_eco_signoff.rst>`_
 
 2 Pictures
 ==========
 
 ``siskin_acq_routed.png`` shows the routed layout of the frozen build (run
-r10). It is the picture that ``make final`` draws (``flow/picture.tcl``),
+r10), and ``siskin_acq_eco_routed.png`` that of the ECO build (run r12). It is the picture that ``make final`` draws (``flow/picture.tcl``),
 reduced to 1,200 pixels and 64 colours with ImageMagick
 (``convert -resize 1200x -colors 64``) to keep it small.
 
