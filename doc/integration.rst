@@ -21,7 +21,7 @@ are given in *Siskin-ACQ interface*, and floorplan and clocking in
 Two builds are delivered. The frozen build is the routed layout of run r10
 with the views of kit release 1.0. Its own reports give +30.1 ps setup at SS
 and +12.5 ps hold in the flow's constraints. The ECO build is the same
-layout brought to kit release 1.1 (run r11, section 10) and carries that
+layout brought to kit release 1.1 (runs r11 and r12, section 10) and carries that
 release's Liberty and extraction. Figures in sections 2 to 9 are the frozen
 build's unless they name the ECO build. Figures taken from the views name
 them, and other figures name the sign-off run. A figure that rests on the
@@ -318,6 +318,12 @@ ECO         r11    ``6_eco``    1.1          ``make handoff-eco``,
                                              ``build/handoff/eco``
 ==========  =====  ===========  ===========  ==================================
 
+In the clean checkout of run r12, ``make handoff`` and ``make
+handoff-eco`` built both sets again and their check passed on each, with
+the latencies and clock-to-output times given below, and ``make
+test-handoff`` passed its nine tests, seven of which show that check failing
+on a bad view.
+
 The frozen views are timed with the Liberty of kit release 1.0 and carry
 its extraction. The ECO views are timed with the Liberty of kit release
 1.1, which marks the banned cells ``dont_use`` and leaves every cell's
@@ -405,8 +411,9 @@ wire capacitance per unit length by 10% on M1 to M3 and by 15% on M4 to M7,
 in the layer RC and in the extraction rules alike. Cell timing, the macros'
 views and the DRC and LVS decks are unchanged (*Siskin-ACQ specification*,
 section 13). The ECO build of run r11 brings the frozen layout of run r10
-to this release. Every figure in this section is from run r11 unless it
-names another.
+to this release, and run r12 built it again from a clean checkout, with
+the same changes, and signed it off. Every figure in this section is from
+run r11 unless it names another.
 
 10.1 Frozen layout under kit 1.1
 --------------------------------
@@ -466,32 +473,33 @@ is missed in the ECO's own timing. The worst slacks are those of the table
 in section 10.1, except setup at TT in mode func (+172.1 ps) and at FF in
 mode func (+209.7 ps).
 
-The ECO's partial sign-off (run r11) judged the ECO build with the kit 1.1
-Liberty and extraction. Its frozen check compares the layout with the
-frozen DEF of run r10 and finds no change of ports, logic, clock tree,
-placement, pins, pin order or outline, and the ten macros stand where they
-stood. The table below gives the checks that it ran.
+The ECO build's whole sign-off (run r12) judged it with the kit 1.1
+Liberty and extraction and gave SIGNOFF PASS at ``siskin_acq_eco``. Its
+frozen check compares the layout with the frozen DEF of run r10 and finds
+no change of ports, logic, clock tree, placement, pins, pin order or
+outline, and the ten macros stand where they stood. The table below gives
+the main checks.
 
 ============  ================  ==============================================
 Check         Result            Figures
 ============  ================  ==============================================
-frozen        7 of 7 passed     0 changes
+frozen        7 of 7 passed     0 changes; 6 added, 0 removed, 0 moved
 slack         45 of 45 passed   setup +31.4 ps at SS, hold +11.9 ps at FF
 electrical    13 of 13 passed   worst slew 299.1 ps at SS (limit 320 ps)
-clocks        16 of 16 passed   port registers within 19 ps of their mean
+clocks        16 of 16 passed   port registers within 19.3 ps of their mean
                                 arrival, clock slew 29.0 ps at TT
-placement     4 of 4 passed
-routing       6 of 6 passed     0 opens, shorts and rule violations
+ir            2 of 2 passed     1.30% on VDD, 1.17% on VSS (estimate)
+drc, lvs      passed            0 violations on 189 of 944 windows; 0 opens,
+                                0 shorts
+rtl, equiv    passed            the ECO netlist against the RTL and the
+                                synthesized netlist
+bench         passed            11 of 11 runs on the RTL, 22 of 22 on the
+                                netlists
 faults        1 of 1 passed     a planted SLVT flip-flop fails the
                                 banned-cell count
-goals         3 of 5, error     6 cells changed (at most 4,500), die area
+goals         5 of 5 passed     6 cells changed (at most 4,500), die area,
+                                cycles per bin, correlator latency
 ============  ================  ==============================================
-
-The run is not signed off. Its goals check ends in error, because the two
-bench goals (cycles per bin and correlator latency) take their figures
-from the bench, which a partial run leaves out. The checks that it does not
-run, among them DRC, LVS, IR drop, power, equivalence and the bench, are
-unchecked on the ECO build.
 
 10.3 Views of the ECO build
 ---------------------------
