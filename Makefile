@@ -280,7 +280,8 @@ signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) banned-cells DEF=$(ECO_DEF) || status=1; \
+	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO_DIR)/6_eco.v DEF=$(ECO_DEF) \
+	  CHECKS_DIR=build/checks/eco || status=1; \
 	exit $$status
 
 clean-flow:
