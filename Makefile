@@ -270,8 +270,9 @@ worst-paths: $(FINAL_DB)
 # ============================================================================
 # Both builds are judged, the frozen one and the kit 1.1 ECO on it, one
 # whole sign-off at a time. Eight jobs peaked at about 25 GB at this size
-# (run r07). SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv,
-# and --release applies the release bars.
+# (run r07). SIGNOFF_FLAGS=--release applies the release bars and compares
+# the main figures with runs/signoff.csv. --record rewrites that file and
+# must run without --release (run r12).
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_FLAGS       ?=
 

@@ -206,7 +206,8 @@ last snapshot read, not 12          pipeline stage to meet 943 ps (run r01)
 about 50,000, with LANES kept at 4  35,921 and 34,511 cells (specification,
                                     section 12)
 Core of 582.228 x 146.88 um, not    sized from the measured synthesis area at
-540 x 135 um                        50% utilization (section 11.3)
+540 x 135 um                        50% utilization (specification,
+                                    section 11.3)
 Correlator squares as packed        the rtl check could not pair the rows that
 words                               each reader joined differently (run r08)
 Scan chains ordered again by        chains stitched before the tree crossed
@@ -220,9 +221,9 @@ layout (specification, section 13)
 ========================
 
 The plan of the kit release 1.1 ECO (specification, section 13) and the
-changes of section 3 were read by one reviewer who had no part in them and
-was given only the requirements and the specification. The findings below
-were each shown with a worked case from the kit's Liberty, LEF and layer RC.
+changes of section 3 were reviewed apart from their writing, against the
+requirements and the specification alone. Each finding below was shown
+with a worked case from the kit's Liberty, LEF and layer RC.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,8 @@ were each shown with a worked case from the kit's Liberty, LEF and layer RC.
      - serious
      - Start cells are swapped only within their footprint, repair removes
        no buffer, and new cells go into free sites with the rest locked.
-       Moved and removed cells are 0 by construction (section 13.2).
+       Moved and removed cells are 0 by construction (specification,
+       section 13.2).
      - frozen check of the ECO's sign-off
    * - R16
      - An HB delay cell swapped for BUFx2 loses 4.5 to 33 ps at FF, so every
@@ -267,7 +269,7 @@ were each shown with a worked case from the kit's Liberty, LEF and layer RC.
      - moderate
      - Budget and figures are taken again from the closing layout of the
        frozen build.
-     - section 13.4 and the goal's derivation in the ECO's configuration
+     - specification, section 13.4, and the goal's derivation in the ECO's configuration
    * - R19
      - A 200 um read-data net on M4 driven by an SLVT BUFx2 gains 22 ps at SS
        and has no wider cell of the same footprint, so swaps cannot mend it.
@@ -289,7 +291,7 @@ were each shown with a worked case from the kit's Liberty, LEF and layer RC.
      - minor
      - The specification states that the copies cover every Liberty file
        that the flow reads, and that those files are read by no step.
-     - section 13.2
+     - specification, section 13.2
    * - R22
      - Section 2 still spoke of a 540 um block.
      - minor

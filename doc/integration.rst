@@ -314,7 +314,7 @@ Build       Run    Stage        Kit release  Target and folder
 ==========  =====  ===========  ===========  ==================================
 frozen      r10    ``6_final``  1.0          ``make handoff``,
                                              ``build/handoff/frozen``
-ECO         r11    ``6_eco``    1.1          ``make handoff-eco``,
+ECO         r12    ``6_eco``    1.1          ``make handoff-eco``,
                                              ``build/handoff/eco``
 ==========  =====  ===========  ===========  ==================================
 
@@ -486,12 +486,14 @@ Check         Result            Figures
 frozen        7 of 7 passed     0 changes; 6 added, 0 removed, 0 moved
 slack         45 of 45 passed   setup +31.4 ps at SS, hold +11.9 ps at FF
 electrical    13 of 13 passed   worst slew 299.1 ps at SS (limit 320 ps)
-clocks        16 of 16 passed   port registers within 19.3 ps of their mean
-                                arrival, clock slew 29.0 ps at TT
+clocks        16 of 16 passed   port registers within 18.0 ps (func) and
+                                19.3 ps (shift) of their mean arrival,
+                                clock slew 29.0 ps at TT
 ir            2 of 2 passed     1.30% on VDD, 1.17% on VSS (estimate)
 drc, lvs      passed            0 violations on 189 of 944 windows; 0 opens,
                                 0 shorts
-rtl, equiv    passed            the ECO netlist against the RTL and the
+rtl, equiv    passed            the synthesized netlist against the RTL,
+                                the ECO's routed netlist against the
                                 synthesized netlist
 bench         passed            11 of 11 runs on the RTL, 22 of 22 on the
                                 netlists

@@ -549,7 +549,7 @@ The figure at LANES = 4 is the one measured by the bench's workload run
 --------------------
 
 Kit release 1.1 arrives after the freeze. It bans inverters and buffers
-below x1 drive and every SLVT flip-flop and latch, and raises wire
+below x1 drive and every SLVT flip-flop, latch and clock gate, and raises wire
 capacitance per unit length by 10% on M1 to M3 and 15% on M4 to M7. The
 release is built by script at build time (``make kit11``) from the installed
 kit into ``build/kit11``, and none of its files is committed. The table
@@ -577,8 +577,8 @@ LVS decks
 
 The ECO starts from the frozen routed database, which ``make final``
 rebuilds from the frozen commit's RTL and scripts, and neither is edited.
-A change of RTL or testbench would be a patch in ``eco/`` that make applies
-to a copy, and none is needed. The requirement allows at most 4% of the
+A change of RTL or testbench would be a patch that make applies to a copy.
+The ECO needs none, so the project has no such patch. The requirement allows at most 4% of the
 frozen layout's logic instances, its standard cells without fill, decap and
 taps, to be added, removed or moved in all, and every cell that
 legalization moves counts as moved. Macros, pins, pin order and the outline

@@ -144,9 +144,10 @@ and fill.
 ==========
 
 ``siskin_acq_routed.png`` shows the routed layout of the frozen build (run
-r10), and ``siskin_acq_eco_routed.png`` that of the ECO build (run r12). It is the picture that ``make final`` draws (``flow/picture.tcl``),
-reduced to 1,200 pixels and 64 colours with ImageMagick
-(``convert -resize 1200x -colors 64``) to keep it small.
+r10), and ``siskin_acq_eco_routed.png`` that of the ECO build (run r12).
+They are the pictures that ``make final`` and ``make eco`` draw
+(``flow/picture.tcl``), reduced to 1,200 pixels and 64 colours with
+ImageMagick (``convert -resize 1200x -colors 64``) to keep them small.
 
 ``siskin_acq_units.png`` shows the logic cells of the frozen build (run
 r10) with each unit in its own colour and its share of the cell area in

@@ -136,4 +136,6 @@ The ECO's whole sign-off was not run. Not judged on the ECO build are the
 bench and the goals that rest on it, coverage, mutants, gatesim, size,
 equiv, rtl, structure, crossings, macros, grid, power, IR drop, DRC, LVS,
 sdc, constrained, exceptions and record. Release 1.0, with both
-configurations and the release bars from one clean checkout, is open.
+configurations and the release bars from one clean checkout, was open at
+this run. Run r12 later made the ECO's whole sign-off, and run r13 made
+release 1.0.

@@ -83,12 +83,24 @@ TT          +164.4 ps       +598.3 ps       +21.6 ps
 FF          +219.1 ps       +697.3 ps       +11.9 ps
 ==========  ==============  ==============  ============
 
-4 Not judged
+4 Hand-off views
+================
+
+In the same checkout, after the sign-off, ``make handoff`` and ``make
+handoff-eco`` built the views of both builds, and their check passed on
+each: 181 signal pins on their planned edges and layers, 27 straps a
+supply on M9, arcs on every port, and latency and clock-to-output rising
+from FF to SS. The ECO views give a ``clk`` latency of 327.3, 399.2 and
+528.4 ps at FF, TT and SS, against 311.9, 379.9 and 501.6 ps for the frozen
+views. ``make test-handoff`` passed its nine tests, seven of which show the
+check failing on a bad view.
+
+5 Not judged
 ============
 
 - The rtl check proves 13,042 of 16,080 next states. The other 3,038
   compare points, in the correlator's level delay line among others, rest
-  on 20,000 random cycles.
+  on 64 random runs of 20,000 cycles.
 - Crossings do not search mode shift, and judge the synchronizers' structure
   only. The reset input is listed with its reason and not verified.
 - DRC ran on 189 of the die's 944 windows. 101,081 markers lie in 16 rules
