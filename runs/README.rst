@@ -139,6 +139,15 @@ and fill.
      - 0
      - 16,103
      - `r12 <r12_eco_signoff.rst>`_
+   * - r13
+     - release 1.0, both builds
+     - +36.7, ECO +31.4
+     - 0
+     - +11.7, ECO +11.9
+     - 588 tracks
+     - 0
+     - 16,102, ECO 16,103
+     - `r13 <r13_release.rst>`_
 
 2 Pictures
 ==========

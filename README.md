@@ -9,46 +9,74 @@ correlators, and returns the result over 64-bit AXI4-Stream. The block
 
 ![Routed layout of run r10](runs/siskin_acq_routed.png)
 
-The frozen build is **signed off**. `make signoff` from a clean checkout of
-commit d4492de, with an empty build folder, rebuilt the design from RTL to
-GDS and gave SIGNOFF PASS at `siskin_acq`, and every own check passed (run
-r10, 89 minutes). The kit release 1.1 ECO (run r11) is built on that
-layout and passed the sign-off checks that were run on it (frozen, slack,
-electrical, clocks, corners, routing and the budget goal), but its whole
-sign-off and release 1.0 have not been run, so the ECO'd block is not yet
-signed off.
+**Release 1.0.** Both builds are signed off. `make signoff
+SIGNOFF_FLAGS=--release`, from a clean checkout of commit c4a252a with an
+empty build folder and an empty `HOME`, rebuilt the frozen layout from RTL
+to GDS and the kit release 1.1 ECO on it, and gave SIGNOFF PASS at
+`siskin_acq` and at `siskin_acq_eco` with the release bars. Every own check
+passed (run r13, 153 minutes).
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/README.rst` lists the runs).
-The figures of r10 come from commit d4492de, those of r11 from commit
-2083149.
+Both columns come from run r13, the release run, unless a cell names
+another run. The frozen build is timed with kit release 1.0, the ECO build
+with kit release 1.1 (raised wire capacitance, banned cells).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen build | ECO build |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | r10 sign-off |
-| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | r10 sign-off |
-| Setup and hold slack, shift, worst corner | 0 or better | +427.6 ps and +11.7 ps | r10 sign-off |
-| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | r10 sign-off |
-| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | r10 sign-off |
-| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | r10 sign-off |
-| Clock slew, port register skew | 60 ps, 47 ps | 27.8 ps, 16.1 ps | r10 sign-off |
-| Cycles per bin times LANES | at most 54,000 | 50,752 | r10 bench |
-| Correlator result after the last snapshot read | at most 13 cycles | 13 | r10 bench |
-| SLVT share of cells | at most 35% | 10.0% routed | r10 |
-| Utilization without fill | 50% | 48.9% | r10 |
-| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | r10 |
-| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | r10 |
-| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | r10 sign-off |
-| Line and branch coverage | at least 90% | 99.4% and 98.9% | r10 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | r10 sign-off |
-| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | r10 sign-off |
-| ECO: banned cells | none | 0 | r11 |
-| ECO: cells added, removed and moved | at most 4,500 (4%) | 6 added, 0 removed, 0 moved | r11 |
-| ECO: setup at SS and hold at FF under kit 1.1, worst mode | 0 or better | +31.4 ps and +11.9 ps | r11 sign-off checks |
+| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
+| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps |
+| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps |
+| Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps |
+| Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF |
+| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps |
+| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% |
+| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
+| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts |
+| Cycles per bin times LANES | at most 54,000 | 50,752 | 50,752 |
+| Correlator result after the last snapshot read | at most 13 cycles | 13 | 13 |
+| SLVT share of cells | at most 35% | 10.0% routed | 10.0% |
+| Utilization without fill | 50% | 48.9% | 48.9% |
+| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | unchanged |
+| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | 112,524 |
+| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same |
+| Line and branch coverage | at least 90% | 99.4% and 98.9% | the same |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same |
+| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) |
+| Banned cells of kit release 1.1 | none in the ECO build | 0 | 0 |
+| Cells added, removed and moved by the ECO | at most 4,500 (4%) | | 6 added, 0 removed, 0 moved (1 swapped in place) |
+| Frozen items: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | 0 changes |
 
 The memories have a typical timing view only, so every path through them,
 their power and the IR drop are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit c4a252a. Its figures come from run r13
+(`runs/r13_release.rst`): `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of that commit, whose `build/` was a fresh link to an empty
+folder, with an empty `HOME`. The run ended with these lines:
+
+    SIGNOFF PASS siskin_acq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS siskin_acq_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Lock was not applicable only because the clean checkout had no locked
+limits beside it; the lock check passes in the repository's own folder and
+in CI. The release compares each build's main figures with
+`runs/signoff.csv` (the record check): the frozen build's rows come from
+run r10 and the ECO build's from run r12, each a whole sign-off with
+`--record`. The own checks (scan shift, four-state on RTL and netlist,
+layout figures, banned cells) passed on the frozen build, and the banned
+cells count passed on the ECO build. The scan shift and the layout figures
+of the ECO build passed when run by hand in the same checkout (run r13,
+section 4), and later commits add them to `make signoff`. The other commits
+after c4a252a change the documents, the run records, the ECO picture and the
+unit picture's default title, and no build input.
+
+Hand-off views: `make handoff` and `make handoff-eco` built and checked
+both sets in the clean checkout of run r12, which holds the same layouts
+(`doc/integration.rst`, section 9).
 
 ## RTL freeze
 
@@ -77,12 +105,12 @@ Closed in this checkout: the specification (`doc/plan.rst`,
 (`doc/design_review.rst`), the test plan (`doc/test_plan.rst`), the
 bit-exact model, the RTL, the self-checking bench with eleven runs,
 constraints for modes func and shift, the flow from RTL to a filled, routed
-GDS, the whole sign-off of the frozen build from a clean checkout (r10),
-kit release 1.1 built by script and the ECO stage with its own sign-off
-configuration (r11), the hand-off views of both builds and the integration
-notes (`doc/integration.rst`).
+GDS, kit release 1.1 built by script, the ECO stage, the whole sign-off of
+both builds with the release bars from one clean checkout (r13), the
+hand-off views of both builds and the integration notes
+(`doc/integration.rst`). The signoff pending list is empty.
 
-Work of this pass, each in a run record:
+Work of the last passes, each in a run record:
 
 - The rtl check passes. Synthesis names array bits as the check's reader
   does, and the squares are packed (r08).
@@ -91,46 +119,42 @@ Work of this pass, each in a run record:
   from 5,300 to 135 (r09).
 - Mutants 24 and 99 are caught by new bench cases. Mutants 9 and 17 survive,
   and the test plan gives the reasons why they change no output.
-- The specification gives the measured size (section 12) and the ECO
-  (section 13).
+- The ECO build's whole sign-off passed and wrote its record (r12), and
+  release 1.0 judged both builds (r13).
 
 Open:
 
-- The whole sign-off of the ECO (`signoff/siskin_acq_eco.toml`) and
-  release 1.0 (`--release`, both configurations from one clean checkout)
-  have not been run. Run r11 ran the checks slack, electrical, clocks,
-  frozen, goals, faults, placement, routing, parasitics and corners on the
-  ECO. All passed but goals, whose two bench goals ended in error because
-  the bench was not part of that run.
-- `make signoff` now also builds the ECO and runs its whole sign-off after
-  that of the frozen build, one at a time. In that form it has not been run:
-  run r10 ran it at commit d4492de, when it judged the frozen build alone.
-  A whole sign-off of the ECO alone was started once and stopped when the
-  machine ran out of memory, so no figure of it is given.
+- Without a core reset, an ABORT one cycle after a START reports the
+  previous capture's overflow flag (test plan, section 6): flags 0x0A where
+  the interface gives 0x02. The frozen RTL keeps this, no bench run covers
+  it, and neither build mends it. Mending it needs an RTL change, which
+  after the freeze would be a functional patch applied by the ECO.
 - A trial that hangs each memory's clock buffer one level higher cut hold
   buffers to 4,091 and raised setup slack at SS to +90.5 ps, but its clocks
   check did not finish, so it is not in the frozen build (r09, section 5).
-- Without a core reset, an ABORT one cycle after a START reports the
-  previous capture's overflow flag (test plan, section 6). The frozen RTL
-  keeps this, and no bench run covers it.
+  The frozen clock tree cannot change in the ECO.
+- The rtl check proves 13,042 of the 16,080 next states. The other 3,038
+  rest on 64 random runs of 20,000 cycles. Crossings judge the
+  synchronizers' structure only, and do not search mode shift.
 - The SRAMs are black boxes in the GDS. The integrator merges their
-  layouts, and their figures are estimates.
+  layouts, and their figures are estimates (typical timing view only).
 
 ## Own checks
 
 The sign-off command does not trace scan chains, look for unknown values
 after reset, hold the layout to its floorplan targets or count the cells
 that kit release 1.1 bans. Short scripts of the project do that
-(`make own-checks`, also run by `make signoff`); each is seen to fail on
-bad inputs in `tests/own_checks`.
+(`make own-checks`, also run by `make signoff`, which runs the scan shift,
+the layout figures and the banned cells on the ECO build too); each is seen
+to fail on bad inputs in `tests/own_checks`.
 
-| Check | Target | Result on r10 |
+| Check | Target | Result in run r13 |
 |---|---|---|
 | `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk) |
 | `four-state` | no control output unknown after reset, RTL (review R6) | pass |
 | `four-state-netlist` | the same on the synthesized netlist | pass |
-| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0% |
-| `banned-cells` | no cell that kit release 1.1 bans | 0 (frozen build r10, ECO build r11) |
+| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0% (both builds; the ECO build's by hand) |
+| `banned-cells` | no cell that kit release 1.1 bans | 0 in the frozen build, 0 in the ECO build |
 
 `make handoff` checks its own views (pins on their edges, M9 straps, every
 port with arcs, clock latency rising from FF to SS), and `make
@@ -158,7 +182,7 @@ calls it. On a clean checkout of commit f0979f5 it took 19 minutes and passed.
 | `make cts` | clock trees with the memories on the register tree, scan chains ordered by leaf, repair at SS and FF |
 | `make route` | global route, repair, detailed route |
 | `make final` | repair on extracted wires, fill, DEF, netlist, SPEF, GDS and picture in `build/flow` |
-| `make signoff` | `make final` and `make eco`, then the whole sign-off of each build and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | `make final` and `make eco`, then the whole sign-off of each build and the own checks (`SIGNOFF_FLAGS=--release` applies the release bars and compares the main figures with `runs/signoff.csv`; `--record` renews that file, and the sign-off command takes it only in a run without `--release`) |
 | `make own-checks` | scan shift, four-state, layout figures and banned cells on the final layout |
 | `make worst-paths` | the worst setup and hold paths with cell, wire and layer shares |
 | `make kit11` | kit release 1.1 copies in `build/kit11` |
