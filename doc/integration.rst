@@ -22,7 +22,8 @@ Two builds are delivered. The frozen build is the routed layout of run r10
 with the views of kit release 1.0. Its own reports give +30.1 ps setup at SS
 and +12.5 ps hold in the flow's constraints. The ECO build is the same
 layout brought to kit release 1.1 (runs r11 and r12, section 10) and carries that
-release's Liberty and extraction. Figures in sections 2 to 9 are the frozen
+release's Liberty and extraction. Both builds are signed off at release 1.0
+(run r13). Figures in sections 2 to 9 are the frozen
 build's unless they name the ECO build. Figures taken from the views name
 them, and other figures name the sign-off run. A figure that rests on the
 SRAMs' Liberty view, which exists for the typical corner only, is marked as
