@@ -171,7 +171,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an open
 supply), an equivalence proof of that netlist against the RTL, the early
 sign-off on the placed design, the floorplan and scan check, and the tests of
 the flow's checks and of the own checks. `.ci/run` installs what it needs and
-calls it. On a clean checkout of commit f0979f5 it took 19 minutes and passed.
+calls it. On a clean checkout of commit ab94702 it took 17 minutes and passed.
 
 ## Main targets
 
