@@ -289,8 +289,10 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include flow/eco.mk
+include flow/eco2.mk
 
 .PHONY: all synth unit-counts floorplan place-global place cts route final equivalence check-floorplan \
         test-flow place-ci early ci worst-paths signoff clean-flow run-layout-script
 
 include flow/handoff.mk
+include scripts/early_abort.mk

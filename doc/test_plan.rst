@@ -111,8 +111,9 @@ Mutant  Place                       Change                          Outcome
 24      ``acq_corr``, line 164      end of the replica window       caught by detect 1
                                     moved from cycle 1,042 to
                                     1,170
-99      ``acq_capture``, line 187   the unit's reset copy stuck     caught by review
-                                    at 1
+99      ``acq_capture``, line 187   the unit's reset copy stuck     caught by review;
+                                    at 1                            survives on the mended
+                                                                    RTL (6.3)
 101     ``acq_fft``, line 204       reset and abort no longer hold  equivalent (5.3)
                                     the command register
 ======  ==========================  ==============================  =======================
@@ -198,13 +199,93 @@ abort, in a cycle in which both designs load ``command`` from ``cmd``, and
 neither changes it again before the state returns to IDLE. Every read
 therefore sees the same value in both designs, and no output differs.
 
-6 Open item
-===========
+6 Early ABORT and the functional ECO
+====================================
 
-Without a core reset, the design reports the overflow flag of the previous
-capture in a RESULT that is aborted one cycle after its START (flags 0x0A
-where *Siskin-ACQ interface*, section 3.2, gives 0x02), because the capture
-unit clears the flag only when the new capture starts, two cycles after the
-START. An ABORT five cycles after START is reported correctly, and the review
-run checks that case. The earlier case is not a bench run, because every
-run must pass on the frozen RTL.
+6.1 The fault
+-------------
+
+Without a core reset, the frozen RTL reports the overflow flag of the
+previous capture in the RESULT of an acquisition that is aborted before its
+capture has cleared the flag (flags 0x0A where *Siskin-ACQ interface*,
+section 3.2, gives 0x02). The capture unit cleared the flag only when the
+new capture started, two cycles after the START, or later when the START
+waited in FLUSH for the previous capture's arming round trip, and never when
+the ABORT came first. The sign-off bench of the frozen build has no run for
+it, because every run there must pass on the frozen RTL, and the review run
+checks an ABORT five cycles after START instead. The fault stays open in
+the frozen build and the kit release 1.1 ECO build, and the functional ECO
+mends it (specification, section 14).
+
+6.2 Early ABORT run
+-------------------
+
+The run ``test=early_abort,case=single_bin`` is added to a copy of the bench
+by a patch, ``eco/bench_early_abort.patch``, and belongs to the bench of the
+functional ECO build. It aborts an acquisition at every cycle offset after
+its START, each once after a capture that overflowed (bytes every 0.5 ns,
+its own RESULT checked for flags 0x0A) and once after a capture that did
+not (flags 0x02). The table below gives the two ways the START meets the
+flag. Offset 0 is the ABORT's beat in the cycle after the START's. The
+arming round trip ends by cycle 53 after the START at the 15.258 ns
+front-end clock, and a START in FLUSH waits up to 53 cycles more, so the
+offsets run four cycles past each bound.
+
+==========================  ==========  =========================================
+START                       Offsets     Previous capture
+==========================  ==========  =========================================
+straight to CAPTURE         0 to 57     aborted and flushed long before
+waiting in FLUSH            0 to 110    aborted just before, arming not finished
+==========================  ==========  =========================================
+
+The aborted acquisition receives bytes only from the eighth front-end edge
+on, slower than the core reads them, so it takes no byte and cannot
+overflow. Every RESULT is compared in full with section 3.2 of the
+interface. The run makes 338 ABORTs in 104,721 cycles and takes under a
+second. A flag miss is printed for every offset rather than stopping after
+25 errors.
+
+``make early-abort`` runs it on the frozen RTL, where it must fail on flag
+misses alone, and on the mended RTL, where it must pass. On the frozen RTL
+it gives 38 misses: offsets 0 and 1 of the START straight to CAPTURE, and
+offsets 0 to 35 of the START in FLUSH, each after a capture with overflow.
+Its first and last lines are below.
+
+::
+
+    BENCH FAIL cycle 313: offset 0, START straight to CAPTURE after a capture with overflow: RESULT flags 0a, expected 02
+    BENCH FAIL cycle 1071: offset 1, START straight to CAPTURE after a capture with overflow: RESULT flags 0a, expected 02
+    BENCH FAIL cycle 44113: offset 0, START waiting in FLUSH after a capture with overflow: RESULT flags 0a, expected 02
+    BENCH FAIL cycle 63274: offset 35, START waiting in FLUSH after a capture with overflow: RESULT flags 0a, expected 02
+    cycle 104721: 338 early ABORTs, 38 flag misses
+    BENCH FAIL: 38 errors
+
+Every case after a capture without overflow passes on the frozen RTL. The
+other eleven runs are unchanged, and their logs on the patched bench equal
+those of the frozen bench apart from the simulator's timing lines.
+
+6.3 Bench figures of the mended RTL
+-----------------------------------
+
+The table below gives the function checks of the sign-off command on the
+mended RTL and its twelve runs.
+
+=========================================  ==========  ==============
+Figure                                     Bar         Mended RTL
+=========================================  ==========  ==============
+mutants caught, drawn over all modules     26 of 30    28
+mutants caught, control logic              14 of 20    19
+line coverage                              90%         99.4%
+branch coverage                            90%         98.9%
+bench time, all runs                       40 s        30.5 s
+=========================================  ==========  ==============
+
+Mutants 9 and 17 survive as in the frozen RTL. Mutant 99, the capture
+unit's reset copy stuck at 1, survives on the mended RTL. The only capture
+state that then outlives a core reset is the overflow flag, which the
+review run used to catch. The mended RTL clears that flag on every START
+without reuse, and a START with reuse is refused after a core reset, since
+the reset drops the snapshot. The other registers under that reset copy are
+also cleared by the FIFO's read-side reset or loaded again before the first
+request can be parsed. This is an argument and not a proof, because the
+sign-off command's own analysis did not decide the mutant within its time.

@@ -106,6 +106,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
     parser.add_argument("--data", default="", help="run from this folder, which holds its own tests/cases")
     parser.add_argument("--build", default="", help="build folder, build/tb by default")
+    parser.add_argument("--design", default="design.json",
+                        help="design description to run, relative to the project's root")
     parser.add_argument("--swap", action="append", default=[], metavar="FILE=COPY",
                         help="build with COPY in place of the source FILE, to see a check fail on a changed design")
     args = parser.parse_args()
@@ -114,7 +116,10 @@ def main():
     if args.build:
         BUILD = Path(os.path.abspath(args.build))
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design_file = ROOT / args.design
+    if not design_file.is_file():
+        fail(f"missing {design_file}")
+    design = json.loads(design_file.read_text())
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     workdir = Path(args.data).resolve() if args.data else ROOT
