@@ -53,16 +53,18 @@ kit11: $(KIT11_RULES) $(ECO_BEFORE_SPEF)
 # ----------------------------------------------------------------------------
 # Timing of one layout in each mode at each corner, one corner a session
 # ----------------------------------------------------------------------------
-# eco_timing STAGE DB SPEF MODE CORNER
+# eco_timing STAGE DB SPEF MODE CORNER [FOLDER], FOLDER being $(ECO_DIR)
+# unless given; reports go to FOLDER/STAGE/reports and logs to FOLDER/logs.
 define eco_timing
-$(ECO_DIR)/$(1)/reports/$(4)_$(5).txt: private LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_DIR)/$(1)/reports/$(4)_$(5).txt: $(3) $(KIT11_RULES) flow/eco_timing.tcl constraints/$(4).sdc
+$(or $(6),$(ECO_DIR))/$(1)/reports/$(4)_$(5).txt: private LOG_DIR = $(or $(6),$(ECO_DIR))/logs
+$(or $(6),$(ECO_DIR))/$(1)/reports/$(4)_$(5).txt: $(3) $(KIT11_RULES) flow/eco_timing.tcl constraints/$(4).sdc
 	$$(call run_layout,$(1)_$(4)_$(5),flow/eco_timing.tcl,TIMING_DB=$(2) TIMING_SPEF=$(3) \
 	  TIMING_REPORT=$$@ SDC_FILE=constraints/$(4).sdc CLOCK_TREE_BUILT=1 \
 	  SLOW_LIB_FILES="$$(call kit11_libs,$(5))")
 endef
 
-eco_reports = $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(ECO_DIR)/$(1)/reports/$(mode)_$(corner).txt))
+# eco_reports STAGE [FOLDER]
+eco_reports = $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(or $(2),$(ECO_DIR))/$(1)/reports/$(mode)_$(corner).txt))
 
 $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(eval \
   $(call eco_timing,before,$(FINAL_DB),$(ECO_BEFORE_SPEF),$(mode),$(corner)))))

@@ -55,4 +55,31 @@ $(ECO2_SYNTH): $(ECO2_SYNTH_DIR)/synth.stamp
 
 eco2-synth: $(ECO2_SYNTH)
 
-.PHONY: eco2-sources eco2-synth
+# ----------------------------------------------------------------------------
+# Equivalence of the patched layout with the mended RTL
+# ----------------------------------------------------------------------------
+ECO2_EQUIV_DIR      = $(ECO2_DIR)/equivalence
+ECO2_SYNTH_RTL      = $(addprefix $(ECO2_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+$(ECO2_EQUIV_DIR)/equivalence.stamp: $(ECO2_DIR)/6_eco2.odb $(ECO2_SYNTH) FORCE
+	@$(STAMP) $@ $(ECO2_DIR)/6_eco2.v $(ECO2_SYNTH_DIR)/rtl $(ECO2_SYNTH_DIR)/hints tools/equivalence.sh -- \
+	  $(SLOW_LIB_FILES)
+
+$(ECO2_EQUIV_DIR)/pass: private SYNTH_DIR = $(ECO2_SYNTH_DIR)
+$(ECO2_EQUIV_DIR)/pass: $(ECO2_EQUIV_DIR)/equivalence.stamp
+	rm -f $@
+	$(call run_equivalence,$(ECO2_DIR)/6_eco2.v,$(ECO2_EQUIV_DIR),$(ECO2_SYNTH_RTL))
+	touch $@
+
+eco2-equivalence: $(ECO2_EQUIV_DIR)/pass
+
+# ----------------------------------------------------------------------------
+# Sign-off and views
+# ----------------------------------------------------------------------------
+ECO2_SIGNOFF_CONFIG = signoff/siskin_acq_eco2.toml
+signoff: eco2
+
+.PHONY: eco2-sources eco2-synth eco2-equivalence
+
+include flow/eco2_patch.mk
+include flow/eco2_layout.mk

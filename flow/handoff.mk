@@ -3,8 +3,8 @@
 # ============================================================================
 
 # A routed build, the name of its last stage and the folder of its views.
-# The ECO build is handed off with its own stage name and kit 1.1 Liberty
-# (handoff-eco).
+# The ECO builds are handed off with their own stage names and kit 1.1
+# Liberty (handoff-eco, handoff-eco2).
 HANDOFF_SOURCE     ?= $(FLOW_DIR)
 export HANDOFF_STAGE ?= 6_final
 HANDOFF_DIR        ?= build/handoff/frozen
@@ -82,10 +82,18 @@ handoff: $(HANDOFF_VIEWS)
 	  | tee $(HANDOFF_WORK)/check.txt
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
 
-handoff-eco: $(ECO_DB)
-	$(MAKE) handoff HANDOFF_SOURCE=$(ECO_DIR) HANDOFF_STAGE=6_eco HANDOFF_DIR=build/handoff/eco \
+# handoff_kit11 SOURCE STAGE FOLDER
+define handoff_kit11
+	$(MAKE) handoff HANDOFF_SOURCE=$(1) HANDOFF_STAGE=$(2) HANDOFF_DIR=$(3) \
 	  SLOW_LIB_FILES="$(call kit11_libs,SS)" TYPICAL_LIB_FILES="$(call kit11_libs,TT)" \
 	  FAST_LIB_FILES="$(call kit11_libs,FF)"
+endef
+
+handoff-eco: $(ECO_DB)
+	$(call handoff_kit11,$(ECO_DIR),6_eco,build/handoff/eco)
+
+handoff-eco2: $(ECO2_DIR)/6_eco2.odb
+	$(call handoff_kit11,$(ECO2_DIR),6_eco2,build/handoff/eco2)
 
 test-handoff:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/handoff
@@ -103,4 +111,4 @@ picture-units:
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(UNITS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
 	  --png $(UNITS_PICTURE) --title "$(UNITS_TITLE)"
 
-.PHONY: handoff handoff-eco test-handoff picture-units
+.PHONY: handoff handoff-eco handoff-eco2 test-handoff picture-units
