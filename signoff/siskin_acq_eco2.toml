@@ -55,11 +55,12 @@ model = ["sim/cells/fakeram7_128x64.sv"]
 # ============================================================================
 # Spare gates are rewired in metal, so the netlist and its logic change and
 # are left out. Cells, fill and the layers below stay as the kit release 1.1
-# build left them.
+# build left them. M7 and V6 change only where the wire of a net whose one
+# load moved to the patch is taken out.
 [frozen]
 start  = "$eco/6_eco.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "metal-only functional ECO on spare gates of the kit release 1.1 build"
 
 # ============================================================================
