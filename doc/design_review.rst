@@ -215,6 +215,9 @@ clock leaf after the tree           leaves on 6,874 links and took 5,300 hold
                                     buffers (run r09)
 Kit release 1.1 ECO on the frozen   the kit release after the freeze
 layout (specification, section 13)
+Functional ECO on spare gates of    the overflow flag of an early ABORT, open at
+the kit release 1.1 build           release 1.0 (test plan, section 6)
+(specification, section 14)
 ==================================  ==============================================
 
 4 Review of the ECO plan

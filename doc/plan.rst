@@ -646,7 +646,162 @@ layout's logic instances, and a planted SLVT flip-flop in a copy of the
 ECO's DEF must fail the banned-cell count. The frozen layout of run r10
 holds 112,518 logic instances, so the budget is 4,500 cells.
 
-14 Limitations
+14 Functional ECO
+=================
+
+14.1 The change
+---------------
+
+The functional ECO mends the overflow flag of an early ABORT (test plan,
+section 6) in the routed kit release 1.1 build, in metal only, and is handed
+off as release 1.1. The frozen build and the kit release 1.1 build stay as
+they were released.
+
+In the frozen RTL the capture unit clears its sample overflow flag only when
+its capture starts, which is two cycles after the sequencer accepts a START,
+or later when the START waits in FLUSH for the previous capture's arming
+round trip, and never when an ABORT comes first. The sequencer samples that
+flag every cycle, and a RESULT header can be formed in the cycle of the
+ABORT, so an acquisition aborted before the clear reports the previous
+capture's flag.
+
+The fix keeps the flag's meaning: a START with reuse reports the flag of the
+capture that made the snapshot, and a START without reuse reports only what
+its own capture saw. The table below gives the new signals and next states.
+No register is added.
+
+============================  ================================================
+Signal or register            Value or next state
+============================  ================================================
+``capture_clear``             ``step_q == STEP_FLUSH``
+``overflow_stale``            ``capture_start_q | capture_clear``
+``u_capture.overflow_q``      0 on reset, ``start`` or ``clear``, else set by
+                              an overflow seen during capture, else held
+``u_seq.overflow_q``          ``capture_overflow & ~overflow_stale``
+RESULT flag bit 3             ``overflow_q & ~overflow_stale``
+============================  ================================================
+
+While a START waits in FLUSH, the capture unit clears its flag, and the
+capture's start clears it again. The sampled and the reported flag read 0 in
+the two cycles before that clear shows. All terms come from registers. The
+accepted START itself was tried first as the clear, but it is decoded late
+from the request parser, 430 um from the flag registers, and missed setup at
+SS by 315 ps with spare buffers on the way (run r14).
+
+The RTL change is the patch ``eco/rtl_fix.patch``, and the bench's new run
+is ``eco/bench_early_abort.patch``. ``make eco2-sources`` applies both to
+copies, so the frozen RTL and bench are unchanged.
+
+14.2 Cone of the change
+-----------------------
+
+Synthesis of the mended RTL and the patch finder (``scripts/eco_patch.py``)
+compare every register's next state with the kit release 1.1 layout's by
+random vectors, structural hashing, a SAT sweep and SAT. Three registers
+change, and the other 16,072 are proven equal. In the layout the change
+enters each of them through the nets below.
+
+=============================  ==============================================
+Register                       Change in the layout
+=============================  ==============================================
+``u_capture.overflow``         both enable pins of its next-state gate (an
+                               AO32) take reset and ``~overflow_stale``
+                               instead of reset and ``~capture_start_q``
+``u_seq.overflow_q``           D takes ``capture_overflow & ~overflow_stale``
+``u_seq.m_axis_tdata[3]``      the header's flag input takes
+                               ``~(overflow_q & ~overflow_stale)`` at the end
+                               of the repeater chain from ``u_seq.overflow_q``
+=============================  ==============================================
+
+The patch reads ``~(step_q == FLUSH)`` and ``capture_start_q`` where the
+sequencer already decodes them (about x = 390 and 290 um, y = 60 um), the
+capture unit's reset copy and flag at x = 139 um, y = 136 um, and the
+flag's repeater chain at x = 499 um. On the patched layout netlist each
+changed register's next state is proven equal to the mended netlist's by
+SAT, and every other register matches on 4,096 vectors. The patch finder's
+own search gave a
+patch of four gates on the old next-state nets, which missed setup at SS by
+up to 150 ps, because those nets arrive late and each detour to a spare row
+adds about 200 um of wire. The committed map ``eco/spare_map.json`` is
+placed by hand on early register outputs, and the finder proves it.
+
+14.3 Spare gates
+----------------
+
+The frozen build placed 24 groups of spare gates in three rows south of the
+memory wall, at y = 12, 33 and 54 um and 73 um apart in x. Each group holds
+two NAND2x1, two NOR2x1, an INVx2, a BUFx4, an AO22x1 and an OAI21x1, with
+their inputs tied low. There is no spare flip-flop. The flag registers lie
+82 um above the top row, so every path of the patch climbs at least that
+far, and the mask ``overflow_stale`` crosses 280 um west and 160 um east from
+the sequencer. The table below lists the 15 gates used, all in the top row.
+
+=========  ==========================  ========================================
+Group      Gates                       Work
+=========  ==========================  ========================================
+21         BUFx4, INVx2                ``~FLUSH`` buffered west, ``FLUSH``
+19         BUFx4, NAND2x1, INVx2       ``overflow_stale`` for the west,
+                                       ``capture_start_q``
+20         BUFx4                       ``capture_start_q`` buffered east
+17         2 NOR2x1, 2 NAND2x1,        enable of the capture flag's gate,
+           BUFx4, INVx2                next state of ``u_seq.overflow_q``
+22         NOR2x1, NAND2x1, BUFx4      the masked header flag
+=========  ==========================  ========================================
+
+Each long net of the patch is driven by a BUFx4 or an INVx2 of its group, so
+that no slew passes 320 ps at SS. The map was timed by the stage itself
+before sign-off, and the worst changed path met setup at SS by 28.8 ps.
+
+14.4 Masks
+----------
+
+No cell is added, removed, moved or resized, and fill stays, so the base
+layers are those of the kit release 1.1 build. Only the 28 nets whose pins
+change are routed again, on M2 to M6, while every other net is held as a
+fixed shape. M1 changes only in via enclosures. The header's old net keeps
+no load, and its wire is taken out, which removes one M7 segment and two V6
+vias. The masks that change are therefore M1, V1 to V6 and M2 to M7, and
+V7, M8, V8 and M9 stay. ``make eco2-masks`` compares the DEFs and fails on
+any changed cell or any rewired net outside the changed set.
+
+14.5 Stages
+-----------
+
+The functional ECO runs as the stages below.
+
+======================  ======================================================
+Target                  Work
+======================  ======================================================
+``eco2-sources``        patched copies of the RTL and bench, and of the bench
+                        on the frozen RTL
+``early-abort``         the early-ABORT run, which must fail on the frozen RTL
+                        on flag misses alone and pass on the mended RTL
+``eco2-bench``          all twelve runs on the mended RTL
+``eco2-synth``          synthesis of the mended RTL with the frozen settings
+``eco2-patch``          the changed registers and the proof of the spare map
+``eco2``                spare gates rewired on the routed kit release 1.1
+                        layout, the changed nets routed alone, rule check,
+                        extraction, GDS, picture, timing in both modes at SS,
+                        TT and FF, and the changed paths at SS and FF
+``eco2-masks``          cells and wires against the start layout
+``eco2-equivalence``    the routed netlist against the mended RTL
+``handoff-eco2``        the integration views of the new build
+======================  ======================================================
+
+14.6 Sign-off
+-------------
+
+The functional ECO has its own configuration, ``siskin_acq_eco2``. It
+includes the same locked limits and the kit release 1.1 corners. Its design
+and bench are the patched copies, and its synthesized netlist is that of the
+mended RTL, so equivalence and the rtl check judge the new function. Its
+frozen table starts from the kit release 1.1 build's routed DEF and keeps
+ports, clock tree, placement, base layers, pins, pin order and outline, and
+the layers V7, M8, V8 and M9. Goals hold the cells added, removed and moved
+to 0. A planted SLVT flip-flop must fail the banned-cell count, and a copy
+of the mended RTL without the capture unit's clear must fail the bench.
+
+15 Limitations
 ===============
 
 A single 4 ms snapshot can straddle a transition of the pilot's secondary

@@ -214,8 +214,10 @@ waited in FLUSH for the previous capture's arming round trip, and never when
 the ABORT came first. The sign-off bench of the frozen build has no run for
 it, because every run there must pass on the frozen RTL, and the review run
 checks an ABORT five cycles after START instead. The fault stays open in
-the frozen build and the kit release 1.1 ECO build, and the functional ECO
-mends it (specification, section 14).
+the frozen build and the kit release 1.1 ECO build. The functional ECO
+mends it: the capture unit clears the flag while a START waits in FLUSH, and
+the sampled and reported flag read 0 in the two cycles before the clear
+shows (specification, section 14.1).
 
 6.2 Early ABORT run
 -------------------
