@@ -250,6 +250,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) test-flow
 	CHECK_FIGURES_DEF=$(GLOBAL_DEF) $(MAKE) test-own-checks
+	$(MAKE) early-abort
 
 # ============================================================================
 # Worst paths of the final layout

@@ -534,3 +534,63 @@ clock-to-output of ``scan_out``. A top that was closed with the frozen views
 must be timed again with the ECO views and its own kit 1.1 extraction. The
 early arrival that its ``clk`` tree needs at the pin (section 3.1) grows
 by about 27 ps at SS.
+
+11 Functional ECO
+=================
+
+The functional ECO build (release 1.1) mends the overflow flag of an early
+ABORT in the kit release 1.1 build, by spare gates rewired in metal
+(specification, section 14). It is the build to integrate from release 1.1
+on. The frozen build and the kit release 1.1 build stay as released, and
+both still report the previous capture's flag after an early ABORT.
+
+11.1 Behaviour at the ports
+---------------------------
+
+Only the RESULT header's sample overflow flag (bit 3) changes, and only for
+an acquisition started without reuse. From the cycle after such a START is
+accepted, the flag reads 0 until the acquisition's own capture finds the
+FIFO full. An acquisition aborted before it takes a byte therefore returns
+flags 0x02 wherever the ABORT falls, where the earlier builds could return
+0x0A after a capture with overflow. A START with reuse still reports the
+flag of the capture that made the held snapshot. Every other field, the
+response order and the handshake timing are unchanged, and a host that
+ignored bit 3 after an ABORT needs no change.
+
+11.2 Masks
+----------
+
+No cell is added, removed, moved or resized, and fill is unchanged, so the
+base layers, M8, M9 and the vias V7 and V8 equal those of the kit release 1.1
+build. M1 changes in via enclosures only. V1 to V5 and M2 to M6 carry the
+28 rerouted nets, and M7 and V6 lose one wire and two vias of a net that the
+patch leaves without a load. A mask shop that holds the kit release 1.1 set
+needs new masks for M1 to M7 and V1 to V6 alone.
+
+11.3 Views
+----------
+
+``make handoff-eco2`` writes the views of the new build into
+``build/handoff/eco2``, from stage ``6_eco2`` with the kit release 1.1
+Liberty, and its check passed on them. The set has the same files as the ECO
+build's (section 9), and every file is new: the GDS, netlist and SPEF carry
+the patch, and the LEF, SDC, pin order and Liberty are written again from
+it. The abstract, pin order and supply straps are those of the ECO build.
+The interface timing of the models equals the ECO build's at every corner,
+because the patch lies inside the block. The table below gives the SS
+figures that section 10.3 lists for the ECO build.
+
+===================================  ==============  ==============
+Figure at SS (ps)                    ECO             Functional ECO
+===================================  ==============  ==============
+``clk`` latency (est.)               446.6 to 528.4  446.6 to 528.4
+``fe_clk`` latency                   197.0 to 205.6  197.0 to 205.6
+``m_axis_tvalid`` clock-to-output    756.2           756.2
+``scan_out[0]`` clock-to-output      693.4           693.4
+``s_axis_tvalid`` setup              -124.6          -124.6
+``s_axis_tvalid`` hold               262.7           262.7
+``fe_data[0]`` setup                 -70.1           -70.1
+===================================  ==============  ==============
+
+A top already timed with the ECO build's views keeps its timing, and takes
+the new GDS, netlist and SPEF.
