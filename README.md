@@ -170,8 +170,10 @@ checks, the flow through global placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an open
 supply), an equivalence proof of that netlist against the RTL, the early
 sign-off on the placed design, the floorplan and scan check, and the tests of
-the flow's checks and of the own checks. `.ci/run` installs what it needs and
-calls it. On a clean checkout of commit ab94702 it took 17 minutes and passed.
+the flow's checks and of the own checks, and the early-ABORT run on the
+frozen and the mended RTL. `.ci/run` installs what it needs and calls it.
+On a clean checkout of commit c2c5fad, beside a whole sign-off run, it took
+28 minutes and passed (4 passed, 0 failed).
 
 ## Main targets
 
@@ -182,13 +184,18 @@ calls it. On a clean checkout of commit ab94702 it took 17 minutes and passed.
 | `make cts` | clock trees with the memories on the register tree, scan chains ordered by leaf, repair at SS and FF |
 | `make route` | global route, repair, detailed route |
 | `make final` | repair on extracted wires, fill, DEF, netlist, SPEF, GDS and picture in `build/flow` |
-| `make signoff` | `make final` and `make eco`, then the whole sign-off of each build and the own checks (`SIGNOFF_FLAGS=--release` applies the release bars and compares the main figures with `runs/signoff.csv`; `--record` renews that file, and the sign-off command takes it only in a run without `--release`) |
+| `make signoff` | `make final`, `make eco` and `make eco2`, then the whole sign-off of each build and the own checks (`SIGNOFF_FLAGS=--release` applies the release bars and compares the main figures with `runs/signoff.csv`; `--record` renews that file, and the sign-off command takes it only in a run without `--release`) |
 | `make own-checks` | scan shift, four-state, layout figures and banned cells on the final layout |
 | `make worst-paths` | the worst setup and hold paths with cell, wire and layer shares |
 | `make kit11` | kit release 1.1 copies in `build/kit11` |
 | `make eco-before` | the frozen layout timed under kit release 1.1 |
 | `make eco` | the ECO on the frozen layout in `build/eco` |
-| `make handoff`, `make handoff-eco` | hand-off views of the frozen and the ECO build in `build/handoff` |
+| `make early-abort` | the early-ABORT run failing on the frozen RTL and passing on the mended RTL |
+| `make eco2-bench` | all twelve bench runs on the mended RTL |
+| `make eco2-patch` | the changed registers and the proof of the spare map `eco/spare_map.json` |
+| `make eco2` | the functional ECO on the kit release 1.1 layout in `build/eco2`: spares rewired, changed nets routed alone, views, timing, changed paths |
+| `make eco2-masks` | cells and wires of the functional ECO against its start |
+| `make handoff`, `make handoff-eco`, `make handoff-eco2` | hand-off views of the frozen, the ECO and the functional ECO build in `build/handoff` |
 | `make picture-units` | the placement with each unit in its own colour |
 | `python3 scripts/run_bench.py` | the bench alone |
 
@@ -212,7 +219,8 @@ platform of the installed flow scripts (`$FLOW_HOME`) is the only kit used.
 | `flow/`, `Makefile` | floorplan, grid, scan, placement, clock tree, routing, fill, GDS and their settings |
 | `scripts/` | own checks, bench runner and build helpers |
 | `tools/` | synthesis script, tool hooks and notes |
-| `signoff/` | sign-off configurations of both builds, locked limits, open items |
+| `eco/` | the functional ECO's RTL fix and bench run as patches, and its spare map |
+| `signoff/` | sign-off configurations of the three builds, locked limits, open items |
 | `doc/` | specification, interface, numerics, review table, test plan, integration notes |
 | `runs/` | run table and run records |
 | `sim/cells/` | simulation models of the clock gate and the code macro |
