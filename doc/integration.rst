@@ -540,8 +540,10 @@ by about 27 ps at SS.
 
 The functional ECO build (release 1.1) mends the overflow flag of an early
 ABORT in the kit release 1.1 build, by spare gates rewired in metal
-(specification, section 14). It is the build to integrate from release 1.1
-on. The frozen build and the kit release 1.1 build stay as released, and
+(specification, section 14). It is meant to be integrated from release 1.1
+on, but its whole sign-off has not passed yet (run r14), and release 1.1 has
+not been run. The frozen build and the kit release 1.1 build stay as
+released, and
 both still report the previous capture's flag after an early ABORT.
 
 11.1 Behaviour at the ports

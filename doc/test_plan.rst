@@ -270,16 +270,16 @@ those of the frozen bench apart from the simulator's timing lines.
 -----------------------------------
 
 The table below gives the function checks of the sign-off command on the
-mended RTL and its twelve runs.
+mended RTL and its twelve runs, from the whole sign-off of run r14.
 
 =========================================  ==========  ==============
 Figure                                     Bar         Mended RTL
 =========================================  ==========  ==============
 mutants caught, drawn over all modules     26 of 30    28
-mutants caught, control logic              14 of 20    19
+mutants caught, control logic              14 of 20    18
 line coverage                              90%         99.4%
 branch coverage                            90%         98.9%
-bench time, all runs                       40 s        30.5 s
+bench time, all runs                       40 s        32.3 s
 =========================================  ==========  ==============
 
 Mutants 9 and 17 survive as in the frozen RTL. Mutant 99, the capture
@@ -291,3 +291,9 @@ the reset drops the snapshot. The other registers under that reset copy are
 also cleared by the FIFO's read-side reset or loaded again before the first
 request can be parsed. This is an argument and not a proof, because the
 sign-off command's own analysis did not decide the mutant within its time.
+
+The sign-off's own fault that takes the capture unit's clear out of the
+mended RTL is not caught by any run (run r14). The clear matters only when a
+START aborted in FLUSH has its RESULT header formed after the sequencer is
+back in IDLE, which needs the response stream held back at that moment, and
+the early-ABORT run has no such case yet. This is an open miss.

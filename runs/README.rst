@@ -148,12 +148,22 @@ and fill.
      - 0
      - 16,102, ECO 16,103
      - `r13 <r13_release.rst>`_
+   * - r14
+     - functional ECO, whole sign-off FAIL (faults)
+     - +30.3
+     - 0
+     - +11.9
+     - not run
+     - 0
+     - 16,103
+     - `r14 <r14_eco2_signoff.rst>`_
 
 2 Pictures
 ==========
 
 ``siskin_acq_routed.png`` shows the routed layout of the frozen build (run
-r10), and ``siskin_acq_eco_routed.png`` that of the ECO build (run r12).
+r10), ``siskin_acq_eco_routed.png`` that of the ECO build (run r12) and
+``siskin_acq_eco2_routed.png`` that of the functional ECO build (run r14).
 They are the pictures that ``make final`` and ``make eco`` draw
 (``flow/picture.tcl``), reduced to 1,200 pixels and 64 colours with
 ImageMagick (``convert -resize 1200x -colors 64``) to keep them small.

@@ -30,3 +30,21 @@ siskin_acq_eco,setup_slack_ns,0.031374
 siskin_acq_eco,synth_cells,96794
 siskin_acq_eco,timed_endpoints,69319
 siskin_acq_eco,wire_length_um,1.33906e+06
+siskin_acq_eco2,bench_bin_lane_cycles,50752
+siskin_acq_eco2,bench_corr_latency_cycles,13
+siskin_acq_eco2,cell_area_um2,16102.9
+siskin_acq_eco2,core_area_um2,85517.6
+siskin_acq_eco2,die_area_um2,88686.1
+siskin_acq_eco2,eco2_cells_added,0
+siskin_acq_eco2,eco2_cells_moved,0
+siskin_acq_eco2,eco2_cells_removed,0
+siskin_acq_eco2,excepted_endpoints,1112
+siskin_acq_eco2,exceptions,12
+siskin_acq_eco2,hold_slack_ns,0.01193
+siskin_acq_eco2,max_delays_ns,0.943
+siskin_acq_eco2,period_ns,0.943
+siskin_acq_eco2,power_mw,82.7398
+siskin_acq_eco2,setup_slack_ns,0.030273
+siskin_acq_eco2,synth_cells,96301
+siskin_acq_eco2,timed_endpoints,69319
+siskin_acq_eco2,wire_length_um,1.3403e+06

@@ -124,11 +124,19 @@ Work of the last passes, each in a run record:
 
 Open:
 
-- Without a core reset, an ABORT one cycle after a START reports the
-  previous capture's overflow flag (test plan, section 6): flags 0x0A where
-  the interface gives 0x02. The frozen RTL keeps this, no bench run covers
-  it, and neither build mends it. Mending it needs an RTL change, which
-  after the freeze would be a functional patch applied by the ECO.
+- Without a core reset, an ABORT soon after a START reports the previous
+  capture's overflow flag (test plan, section 6): flags 0x0A where the
+  interface gives 0x02. The frozen build and the kit release 1.1 ECO build
+  keep this. The new run `test=early_abort` fails on the frozen RTL with 38
+  flag misses and passes on the mended RTL (`make early-abort`).
+- The functional ECO build (`make eco2`, specification section 14) mends it
+  in metal: 15 spare gates rewired, 0 cells added, removed or moved, masks M1
+  to M7 and V1 to V6 changed. Its whole sign-off (run r14) passed 28 checks
+  and failed one: its fault `overflow_clear_dropped` is not caught by the
+  bench, which has no early ABORT in FLUSH whose RESULT is held back by the
+  response stream. It is not signed off, and release 1.1 has not been run.
+- `make eco2-equivalence` was inconclusive at its 900 s budget (run r14).
+  Mutant 99 survives on the mended RTL (test plan, section 6.3).
 - A trial that hangs each memory's clock buffer one level higher cut hold
   buffers to 4,091 and raised setup slack at SS to +90.5 ps, but its clocks
   check did not finish, so it is not in the frozen build (r09, section 5).
