@@ -296,4 +296,7 @@ The sign-off's own fault that takes the capture unit's clear out of the
 mended RTL is not caught by any run (run r14). The clear matters only when a
 START aborted in FLUSH has its RESULT header formed after the sequencer is
 back in IDLE, which needs the response stream held back at that moment, and
-the early-ABORT run has no such case yet. This is an open miss.
+the early-ABORT run has no such case. Whether the ports allow one is open:
+the block lowers ``s_axis_tready`` while a response waits, so the header may
+always be formed in the ABORT's cycle, and then the clear changes no output.
+This is an open miss.

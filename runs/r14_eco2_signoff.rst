@@ -139,7 +139,11 @@ out of the mended RTL, and no bench run failed on it. The clear matters only
 when a START aborted in FLUSH has its RESULT header formed after the
 sequencer is back in IDLE, which happens when the response stream is held
 back at that moment, and the early-ABORT run always lets the header leave at
-once. The bench needs such a case. The fault was planted for the first fix,
+once. It is not yet known whether such a case exists at the ports: the
+block lowers ``s_axis_tready`` while a response waits, so the ABORT itself is
+taken only when the response stream is free, and the header may always be
+formed in the ABORT's cycle. If so, the clear changes no output, and the
+fault must be replaced by one that the bench can catch. The fault was planted for the first fix,
 on which the run did fail without the clear (36 misses), and it was not
 tried on the second before this run. The 18 record rows that the run wrote
 are committed, since they are measured figures of this layout, but they come
