@@ -1,6 +1,6 @@
 --- a/tb/tb_siskin_acq.sv
 +++ b/tb/tb_siskin_acq.sv
-@@ -1522,6 +1522,144 @@
+@@ -1522,6 +1522,196 @@
      endtask
  
      // ========================================================================
@@ -88,6 +88,42 @@
 +      early_aborts++;
 +    endtask
 +
++    // The same ABORT right behind a STATUS request, with m_axis_tready low
++    // until the sequencer is back in IDLE. The STATUS answer holds the output
++    // register when the ABORT is parsed, so the RESULT header waits in the
++    // queue and is formed from the flag registers of the idle sequencer, not
++    // in the ABORT's cycle.
++    task automatic early_abort_behind_status(test_case c, int offset, string what);
++      logic [7:0] status_tag;
++      logic [7:0] tag;
++      response_t  r;
++      bus.sink_budget = 0;
++      keep_bytes = 1'b1;
++      start_acquisition(c, 1'b0, ARM_EDGES, FE_JUNK);
++      keep_bytes = 1'b0;
++      repeat (offset - 1) @(negedge bus.clk);
++      status_tag = new_tag();
++      send_one(header(OP_STATUS, status_tag, 48'd0));
++      tag = new_tag();
++      send_one(header(OP_ABORT, tag, 48'd0));
++      if (last_end_cycle - acquisition_start != offset + 1) begin
++        bus.fail($sformatf("%s: ABORT transferred %0d cycles after START", what, last_end_cycle - acquisition_start));
++      end
++      repeat (8) @(negedge bus.clk);
++      if (bus.responses.size() != 0 || bus.seen_m_tvalid !== 1'b1) begin
++        bus.fail($sformatf("%s: the STATUS answer is not held at m_axis_tready", what));
++      end
++      bus.sink_budget = -1;
++      next_response(r, 4000, what);
++      if (r.length != 0 && (r.beat[0][63:56] != OP_STATE || r.beat[0][55:48] != status_tag)) begin
++        bus.fail($sformatf("%s: expected the STATUS answer, got %h", what, r.beat[0]));
++      end
++      next_response(r, 4000, what);
++      check_early_result(r, what);
++      expect_ack(OP_ABORT, tag, what);
++      early_aborts++;
++    endtask
++
 +    task automatic test_early_abort();
 +      test_case c;
 +      int       round_trip;
@@ -99,7 +135,7 @@
 +      c = case_argument("case");
 +      if (c == null) return;
 +      round_trip = 4 + int'($ceil(3.0 * FE_PERIOD / bus.clk_period));
-+      aborts = 2 * (round_trip + 5) + 2 * (2 * round_trip + 5);
++      aborts = 2 * (round_trip + 5) + 2 * (2 * round_trip + 5) + 2 * (2 * round_trip + 4);
 +      bus.cycle_limit = longint'(aborts) * (8 * round_trip + 400) + 20000;
 +      bus.fe_period = FE_PERIOD;
 +      power_up_reset();
@@ -136,6 +172,22 @@
 +        end
 +      end
 +
++      bus.section($sformatf("START waiting in FLUSH, ABORT behind a STATUS at offsets 1 to %0d", 2 * round_trip + 4));
++      for (int offset = 1; offset <= 2 * round_trip + 4; offset++) begin
++        for (int overflow = 1; overflow >= 0; overflow--) begin
++          prior = overflow ? "a capture with overflow" : "a capture without overflow";
++          early_prior(c, overflow, prior);
++          prior_end = last_end_cycle;
++          early_abort_behind_status(c, offset,
++                                    $sformatf("offset %0d, START waiting in FLUSH, ABORT behind a STATUS after %s", offset, prior));
++          if (acquisition_start - prior_end > flush_floor) begin
++            bus.fail($sformatf("offset %0d: START came %0d cycles after the previous ABORT, when the flush may have ended",
++                               offset, acquisition_start - prior_end));
++          end
++          while (bus.cycle < acquisition_start + 3 * round_trip) @(negedge bus.clk);
++        end
++      end
++
 +      quiet_front_end();
 +      check_status("end of early ABORT test", PHASE_IDLE);
 +      bus.note($sformatf("%0d early ABORTs, %0d flag misses", early_aborts, flag_misses));
@@ -145,7 +197,7 @@
      // Test: random requests against a reference of the packet rules
      // ========================================================================
  
-@@ -1770,6 +1908,7 @@
+@@ -1770,6 +1960,7 @@
          "reset":        test_reset();
          "overrun":      test_overrun();
          "review":       test_review();
