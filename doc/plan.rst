@@ -800,6 +800,10 @@ ports, clock tree, placement, base layers, pins, pin order and outline, and
 the layers V7, M8, V8 and M9. Goals hold the cells added, removed and moved
 to 0. A planted SLVT flip-flop must fail the banned-cell count, and a copy
 of the mended RTL without the capture unit's clear must fail the bench.
+That fault needs a RESULT whose header is formed after the sequencer is back
+in IDLE, which the early-ABORT run makes by an ABORT right behind a STATUS
+with the response stream held (test plan, section 6.2). Run r14, before that
+case, failed on the fault; run r15 passed every check.
 
 15 Limitations
 ===============

@@ -227,7 +227,7 @@ by a patch, ``eco/bench_early_abort.patch``, and belongs to the bench of the
 functional ECO build. It aborts an acquisition at every cycle offset after
 its START, each once after a capture that overflowed (bytes every 0.5 ns,
 its own RESULT checked for flags 0x0A) and once after a capture that did
-not (flags 0x02). The table below gives the two ways the START meets the
+not (flags 0x02). The table below gives the three ways the START meets the
 flag. Offset 0 is the ABORT's beat in the cycle after the START's. The
 arming round trip ends by cycle 53 after the START at the 15.258 ns
 front-end clock, and a START in FLUSH waits up to 53 cycles more, so the
@@ -238,20 +238,32 @@ START                       Offsets     Previous capture
 ==========================  ==========  =========================================
 straight to CAPTURE         0 to 57     aborted and flushed long before
 waiting in FLUSH            0 to 110    aborted just before, arming not finished
+waiting in FLUSH, ABORT     1 to 110    aborted just before, arming not finished
+behind a STATUS
 ==========================  ==========  =========================================
+
+In the third way a STATUS request goes in the cycle before the ABORT, and
+``m_axis_tready`` stays low from before the START until eight cycles after
+the ABORT. The STATUS answer then holds the output register when the ABORT
+is parsed, so the RESULT waits in the response queue, and its header is
+formed only after the sequencer is back in IDLE, from the flag registers
+alone. The run checks that no response leaves while the ready is low, and
+then takes the STATUS answer, the RESULT and the ACK in that order.
 
 The aborted acquisition receives bytes only from the eighth front-end edge
 on, slower than the core reads them, so it takes no byte and cannot
 overflow. Every RESULT is compared in full with section 3.2 of the
-interface. The run makes 338 ABORTs in 104,721 cycles and takes under a
-second. A flag miss is printed for every offset rather than stopping after
+interface. The run makes 558 ABORTs in 164,832 cycles and takes under two
+seconds. A flag miss is printed for every offset rather than stopping after
 25 errors.
 
 ``make early-abort`` runs it on the frozen RTL, where it must fail on flag
 misses alone, and on the mended RTL, where it must pass. On the frozen RTL
-it gives 38 misses: offsets 0 and 1 of the START straight to CAPTURE, and
-offsets 0 to 35 of the START in FLUSH, each after a capture with overflow.
-Its first and last lines are below.
+it gives 71 misses, each after a capture with overflow: offsets 0 and 1 of
+the START straight to CAPTURE, offsets 0 to 35 of the START in FLUSH, and
+offsets 1 to 33 of the ABORT behind a STATUS. In the last way the flush
+ended by offset 34, and a header formed after the capture has started reads
+the cleared flag. Its first and last lines of each way are below.
 
 ::
 
@@ -259,8 +271,10 @@ Its first and last lines are below.
     BENCH FAIL cycle 1071: offset 1, START straight to CAPTURE after a capture with overflow: RESULT flags 0a, expected 02
     BENCH FAIL cycle 44113: offset 0, START waiting in FLUSH after a capture with overflow: RESULT flags 0a, expected 02
     BENCH FAIL cycle 63274: offset 35, START waiting in FLUSH after a capture with overflow: RESULT flags 0a, expected 02
-    cycle 104721: 338 early ABORTs, 38 flag misses
-    BENCH FAIL: 38 errors
+    BENCH FAIL cycle 104780: offset 1, START waiting in FLUSH, ABORT behind a STATUS after a capture with overflow: RESULT flags 0a, expected 02
+    BENCH FAIL cycle 122298: offset 33, START waiting in FLUSH, ABORT behind a STATUS after a capture with overflow: RESULT flags 0a, expected 02
+    cycle 164832: 558 early ABORTs, 71 flag misses
+    BENCH FAIL: 71 errors
 
 Every case after a capture without overflow passes on the frozen RTL. The
 other eleven runs are unchanged, and their logs on the patched bench equal
@@ -270,7 +284,8 @@ those of the frozen bench apart from the simulator's timing lines.
 -----------------------------------
 
 The table below gives the function checks of the sign-off command on the
-mended RTL and its twelve runs, from the whole sign-off of run r14.
+mended RTL and its twelve runs, from the whole sign-off of run r15, and the
+bench time of ``make eco2-bench`` in the same checkout.
 
 =========================================  ==========  ==============
 Figure                                     Bar         Mended RTL
@@ -279,7 +294,7 @@ mutants caught, drawn over all modules     26 of 30    28
 mutants caught, control logic              14 of 20    18
 line coverage                              90%         99.4%
 branch coverage                            90%         98.9%
-bench time, all runs                       40 s        32.3 s
+bench time, all runs                       40 s        35.1 s
 =========================================  ==========  ==============
 
 Mutants 9 and 17 survive as in the frozen RTL. Mutant 99, the capture
@@ -293,10 +308,15 @@ request can be parsed. This is an argument and not a proof, because the
 sign-off command's own analysis did not decide the mutant within its time.
 
 The sign-off's own fault that takes the capture unit's clear out of the
-mended RTL is not caught by any run (run r14). The clear matters only when a
-START aborted in FLUSH has its RESULT header formed after the sequencer is
-back in IDLE, which needs the response stream held back at that moment, and
-the early-ABORT run has no such case. Whether the ports allow one is open:
-the block lowers ``s_axis_tready`` while a response waits, so the header may
-always be formed in the ABORT's cycle, and then the clear changes no output.
-This is an open miss.
+mended RTL was not caught in run r14, whose early-ABORT run formed every
+RESULT header in the ABORT's cycle, where the sampled and reported flag are
+masked. The clear matters when the header is formed after the sequencer is
+back in IDLE. The ports allow that: the block lowers ``s_axis_tready`` only
+from the cycle after a response enters the output register, so a request
+taken in the cycle before the ABORT leaves its answer in that register when
+the ABORT is parsed, and with ``m_axis_tready`` low the RESULT waits in the
+queue. The third way of the run does exactly this, and the mended RTL
+without the clear fails it with 33 flag misses, offsets 1 to 33 of the
+ABORT behind a STATUS, and no other line (a copy of the project with the
+fault's edit, run by hand before run r15). The clear is therefore needed,
+and the fault check of run r15 catches it.
