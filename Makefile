@@ -214,7 +214,8 @@ final: $(FINAL_GDS) $(FINAL_PICTURE)
 # Equivalence of the stitched netlist
 # ============================================================================
 $(EQUIV_DIR)/equivalence.stamp: $(GLOBAL_DB) FORCE
-	@$(STAMP) $@ $(GLOBAL_NETLIST) $(SYNTH_RTL_DIR) $(SYNTH_DIR)/hints tools/equivalence.sh -- \
+	@$(STAMP) $@ $(GLOBAL_NETLIST) $(SYNTH_RTL_DIR) $(SYNTH_DIR)/hints tools/equivalence.sh \
+	  scripts/register_names.py -- \
 	  $(SLOW_LIB_FILES)
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/equivalence.stamp $(GLOBAL_DB)

@@ -62,7 +62,8 @@ ECO2_EQUIV_DIR      = $(ECO2_DIR)/equivalence
 ECO2_SYNTH_RTL      = $(addprefix $(ECO2_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
 $(ECO2_EQUIV_DIR)/equivalence.stamp: $(ECO2_DIR)/6_eco2.odb $(ECO2_SYNTH) FORCE
-	@$(STAMP) $@ $(ECO2_DIR)/6_eco2.v $(ECO2_SYNTH_DIR)/rtl $(ECO2_SYNTH_DIR)/hints tools/equivalence.sh -- \
+	@$(STAMP) $@ $(ECO2_DIR)/6_eco2.v $(ECO2_SYNTH_DIR)/rtl $(ECO2_SYNTH_DIR)/hints tools/equivalence.sh \
+	  scripts/register_names.py -- \
 	  $(SLOW_LIB_FILES)
 
 $(ECO2_EQUIV_DIR)/pass: private SYNTH_DIR = $(ECO2_SYNTH_DIR)
