@@ -27,6 +27,13 @@ gatesyn ref --top "$top" "${lib_args[@]}" --names slang --remove-port scan_out -
 python3 scripts/drop_port.py "$netlist" "$top" scan_out > "$work/in/net.v"
 cp -r "$SYNTH_DIR/hints" "$work/in/hints"
 
+# A functional ECO keeps the frozen synthesis's register instances, whose
+# names can differ from the mended synthesis's in the suffix alone
+# (u_seq.overflow_q$_DFF_P_ against $_SDFF_PP0_). The ladder then fails at
+# its last rung, so the hints' register tables take the netlist's names.
+python3 scripts/register_names.py "$work/in/net.v" \
+  "$work/in/hints/named.tsv" "$work/in/hints/ladder.txt"
+
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
