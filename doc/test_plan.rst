@@ -304,8 +304,39 @@ review run used to catch. The mended RTL clears that flag on every START
 without reuse, and a START with reuse is refused after a core reset, since
 the reset drops the snapshot. The other registers under that reset copy are
 also cleared by the FIFO's read-side reset or loaded again before the first
-request can be parsed. This is an argument and not a proof, because the
-sign-off command's own analysis did not decide the mutant within its time.
+request can be parsed. The sign-off command's own analysis did not decide
+the mutant within its time.
+
+A probe on a copy of the mended RTL found one case that this argument
+misses. A core reset pulse that falls and rises between
+the edge that takes a START and the next edge, with ``fe_rst_n`` high, is
+allowed by the interface (section 6, a reset pulse of any length). The
+sequencer's reset copy misses the pulse, so its capture start is still
+registered at the next edge, while the asynchronous reset of the FIFO's
+read side is already released again. The mended RTL holds the capture unit
+in reset at the edge after that, through its reset copy. The mutant arms a
+capture that no acquisition owns, and nothing clears it. The next START then
+waits in FLUSH while that capture takes the first 8,192 bytes, and its
+RESULT comes more than 172,000 cycles after the START:
+
+::
+
+    BENCH FAIL cycle 526562: pulse 0 cycles after the START's edge, no bytes, next capture: no response within 172428 cycles
+
+On the mended RTL the same case returns its RESULT after 170,101 cycles and
+passes. Pulses of 0.10 and 0.40 ns kill the mutant. Pulses that contain the
+next edge (0.42 and 0.80 ns), and pulses one or two cycles later, do not.
+The case is not in the bench yet, because the functional ECO build's bench
+is an input of its sign-off and release 1.1, which would both have to run
+again. Until then mutant 99 survives as a listed miss, with a known test
+that kills it.
+
+The same probe showed a weakness of the bench. Its port monitor samples
+``rst_n`` only at rising edges of ``clk``, so it misses a pulse between two
+edges and then reports ``s_axis_tready`` low for four cycles with no
+response offered, although that lies inside the reset window of the
+interface (section 6). The monitor must also count falling edges of
+``rst_n``. This is open as well, and applies to the frozen bench too.
 
 The sign-off's own fault that takes the capture unit's clear out of the
 mended RTL was not caught in run r14, whose early-ABORT run formed every
