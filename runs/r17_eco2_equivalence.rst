@@ -67,9 +67,17 @@ word bits ``u_seq.m_axis_tdata[0]`` and ``[1]`` among its suspects, and the
 match the mended RTL. It fails as it must, but by its budget, and not by a
 difference found.
 
-4 Not checked
-=============
+4 The frozen check
+==================
 
-The frozen check with the renaming was run once by its script on the
-frozen build's placed netlist and passed, renaming nothing. CI runs it on
-every landing.
+CI on a clean checkout of commit 6f8c05a ran the frozen check with the
+renaming on the placed netlist of the frozen build. It renamed no register
+and passed:
+
+.. code-block:: text
+
+   register names: 0 renamed to the netlist's
+   Verdict: EQUIVALENT (exit 0)
+
+``make signoff`` does not run either equivalence target, since the
+sign-off's own equiv check judges every build.
