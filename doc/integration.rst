@@ -23,7 +23,9 @@ with the views of kit release 1.0. Its own reports give +30.1 ps setup at SS
 and +12.5 ps hold in the flow's constraints. The ECO build is the same
 layout brought to kit release 1.1 (runs r11 and r12, section 10) and carries that
 release's Liberty and extraction. Both builds are signed off at release 1.0
-(run r13). Figures in sections 2 to 9 are the frozen
+(run r13). Release 1.1 adds the functional ECO build, which mends the
+overflow flag of an early ABORT in metal (section 11), and signs off all
+three builds again (run r16). Figures in sections 2 to 9 are the frozen
 build's unless they name the ECO build. Figures taken from the views name
 them, and other figures name the sign-off run. A figure that rests on the
 SRAMs' Liberty view, which exists for the typical corner only, is marked as
@@ -540,11 +542,12 @@ by about 27 ps at SS.
 
 The functional ECO build (release 1.1) mends the overflow flag of an early
 ABORT in the kit release 1.1 build, by spare gates rewired in metal
-(specification, section 14). It is meant to be integrated from release 1.1
-on, but its whole sign-off has not passed yet (run r14), and release 1.1 has
-not been run. The frozen build and the kit release 1.1 build stay as
-released, and
-both still report the previous capture's flag after an early ABORT.
+(specification, section 14). It is the build to integrate from release 1.1
+on. Its whole sign-off passed and wrote its record in run r15, and release
+1.1 judged it again with the other two builds on the released commit (run
+r16). The frozen build and the kit release 1.1 build
+stay as released, and both still report the previous capture's flag after
+an early ABORT.
 
 11.1 Behaviour at the ports
 ---------------------------
@@ -553,8 +556,9 @@ Only the RESULT header's sample overflow flag (bit 3) changes, and only for
 an acquisition started without reuse. From the cycle after such a START is
 accepted, the flag reads 0 until the acquisition's own capture finds the
 FIFO full. An acquisition aborted before it takes a byte therefore returns
-flags 0x02 wherever the ABORT falls, where the earlier builds could return
-0x0A after a capture with overflow. A START with reuse still reports the
+flags 0x02 wherever the ABORT falls, also when its RESULT waits behind
+another response, where the earlier builds could return 0x0A after a
+capture with overflow. A START with reuse still reports the
 flag of the capture that made the held snapshot. Every other field, the
 response order and the handshake timing are unchanged, and a host that
 ignored bit 3 after an ABORT needs no change.
@@ -578,9 +582,17 @@ Liberty, and its check passed on them. The set has the same files as the ECO
 build's (section 9), and every file is new: the GDS, netlist and SPEF carry
 the patch, and the LEF, SDC, pin order and Liberty are written again from
 it. The abstract, pin order and supply straps are those of the ECO build.
-The interface timing of the models equals the ECO build's at every corner,
-because the patch lies inside the block. The table below gives the SS
-figures that section 10.3 lists for the ECO build.
+The interface timing of the models follows the ECO build's closely (run
+r16, section 5). Clock latency and clock-to-output differ by at most 0.1 ps
+at every corner. Input setup and hold differ by at most 2.4 ps, at
+``s_axis_tdata[31]`` and ``m_axis_tready``. The input capacitance of
+``s_axis_tdata[31]`` rises by 1.08 fF (46.19 to 47.27 fF) and that of
+``s_axis_tdata[27]`` by 0.22 fF, while every other port changes by less
+than 0.02 fF. The wires of these ports are unchanged (mask check), so the
+difference comes from the extraction of the rerouted nets beside them. A
+top that drives these two ports must use the functional ECO build's
+models. The table below gives the SS figures that section 10.3 lists for
+the ECO build.
 
 ===================================  ==============  ==============
 Figure at SS (ps)                    ECO             Functional ECO

@@ -157,6 +157,33 @@ and fill.
      - 0
      - 16,103
      - `r14 <r14_eco2_signoff.rst>`_
+   * - r15
+     - functional ECO with the held-back RESULT case, whole sign-off PASS
+     - +30.3
+     - 0
+     - +11.9
+     - not run
+     - 0
+     - 16,103
+     - `r15 <r15_eco2_signoff.rst>`_
+   * - r16
+     - release 1.1: all three builds, SIGNOFF PASS with the release bars
+     - +30.3
+     - 0
+     - +11.9
+     - not run
+     - 0
+     - 16,103
+     - `r16 <r16_release.rst>`_
+   * - r17
+     - functional ECO netlist proved equal to the mended RTL (own target)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r17 <r17_eco2_equivalence.rst>`_
 
 2 Pictures
 ==========

@@ -9,47 +9,110 @@ correlators, and returns the result over 64-bit AXI4-Stream. The block
 
 ![Routed layout of run r10](runs/siskin_acq_routed.png)
 
-**Release 1.0.** Both builds are signed off. `make signoff
-SIGNOFF_FLAGS=--release`, from a clean checkout of commit c4a252a with an
-empty build folder and an empty `HOME`, rebuilt the frozen layout from RTL
-to GDS and the kit release 1.1 ECO on it, and gave SIGNOFF PASS at
-`siskin_acq` and at `siskin_acq_eco` with the release bars. Every own check
-passed (run r13, 153 minutes).
+**Release 1.1.** All three builds are signed off. `make signoff
+SIGNOFF_FLAGS=--release`, from a clean checkout of commit 8989698 with the
+locked limits beside it, an empty build folder and an empty `HOME`, rebuilt
+the frozen layout from RTL to GDS, the kit release 1.1 ECO on it and the
+functional ECO on that, and gave SIGNOFF PASS at `siskin_acq`,
+`siskin_acq_eco` and `siskin_acq_eco2` with the release bars. Every own
+check passed (run r16, 15 minutes to build and 212 to judge).
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/README.rst` lists the runs).
-Both columns come from run r13, the release run, unless a cell names
-another run. The frozen build is timed with kit release 1.0, the ECO build
-with kit release 1.1 (raised wire capacitance, banned cells).
+All three columns come from run r16, the release run of release 1.1, unless
+a cell names another run. The frozen build is timed with kit release 1.0,
+the two ECO builds with kit release 1.1 (raised wire capacitance, banned
+cells). The functional ECO build mends the early-ABORT overflow flag by
+spare gates rewired in metal.
 
-| Target | Limit | Frozen build | ECO build |
-|---|---|---|---|
-| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
-| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps |
-| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps |
-| Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps |
-| Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF |
-| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps |
-| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% |
-| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
-| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts |
-| Cycles per bin times LANES | at most 54,000 | 50,752 | 50,752 |
-| Correlator result after the last snapshot read | at most 13 cycles | 13 | 13 |
-| SLVT share of cells | at most 35% | 10.0% routed | 10.0% |
-| Utilization without fill | 50% | 48.9% | 48.9% |
-| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | unchanged |
-| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | 112,524 |
-| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same |
-| Line and branch coverage | at least 90% | 99.4% and 98.9% | the same |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same |
-| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) |
-| Banned cells of kit release 1.1 | none in the ECO build | 0 | 0 |
-| Cells added, removed and moved by the ECO | at most 4,500 (4%) | | 6 added, 0 removed, 0 moved (1 swapped in place) |
-| Frozen items: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | 0 changes |
+| Target | Limit | Frozen build | ECO build | Functional ECO build |
+|---|---|---|---|---|
+| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks |
+| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps | +30.3 / +162.2 / +217.3 ps |
+| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps | +36.5 / +21.6 / +11.9 ps |
+| Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps | +414.8 and +11.9 ps |
+| Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF | 299.2 ps, 12.3 fF |
+| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps | 29.0 ps, 17.9 ps |
+| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% | 1.30%, 1.17% |
+| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
+| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts |
+| Cycles per bin times LANES | at most 54,000 | 50,752 | 50,752 | 50,752 |
+| Correlator result after the last snapshot read | at most 13 cycles | 13 | 13 | 13 |
+| SLVT share of cells | at most 35% | 10.0% routed | 10.0% | 10.0% |
+| Utilization without fill | 50% | 48.9% | 48.9% | 48.9% |
+| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | unchanged | unchanged |
+| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | 112,524 | 112,524 |
+| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same | 12 of 12 on RTL, 24 of 24 on the netlists |
+| Early ABORT after a capture with overflow: flags 0x02 | interface, section 3.2 | 71 misses (`make early-abort`) | the same RTL | passes |
+| Line and branch coverage | at least 90% | 99.4% and 98.9% | the same | 99.4% and 98.9% |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same | 28 of 30 and 18 of 20 |
+| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) | 82.7 mW, 58.2 mW (estimate) |
+| Banned cells of kit release 1.1 | none in the ECO builds | 0 | 0 | 0 |
+| Cells added, removed and moved by the ECO | at most 4,500 (4%); 0 for the functional ECO | | 6 added, 0 removed, 0 moved (1 swapped in place) | 0, 0 and 0 (15 spare gates rewired, 28 nets rerouted) |
+| Frozen items: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | 0 changes | 0 changes, base layers and V7 to M9 too |
+| Faults of its own configuration caught | all | none listed | 1 of 1 | 2 of 2 |
 
 The memories have a typical timing view only, so every path through them,
-their power and the IR drop are estimates.
+their power and the IR drop are estimates. The functional ECO build's
+sign-off proves its netlist against the mended RTL's synthesized netlist;
+the frozen and the ECO build keep the frozen function, early-ABORT flag
+included.
+
+## Release 1.1
+
+Release 1.1 is commit 8989698. Its figures come from run r16
+(`runs/r16_release.rst`): in a clean checkout of that commit, whose `build/`
+was a fresh link to an empty folder and whose parent held the locked
+limits, with an empty `HOME`, one `make signoff SIGNOFF_FLAGS=--release`
+built the three layouts from RTL and judged them. The three sign-offs ended
+with these lines:
+
+    SIGNOFF PASS siskin_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS siskin_acq_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS siskin_acq_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The lock check passed in all three. The release compares each build's main
+figures with `runs/signoff.csv`: the frozen build's rows come from run r10,
+the ECO build's from run r12 and the functional ECO build's from runs r14
+and r15, which wrote the same rows, and every figure lay on its row. The own
+checks passed on each build: scan shift, layout figures and banned cells on
+all three, four-state on the frozen RTL and netlist, the early-ABORT run on
+the frozen and the mended RTL, and the functional ECO's mask check. The
+commits after 8989698 change the documents, the run records and the own
+equivalence target (run r17), and no input of the builds or the
+sign-offs.
+
+Hand-off views: `make handoff handoff-eco handoff-eco2`, run on a copy of
+the release run's layouts, built the three view sets, and their check
+passed on each (run r16, section 5).
+
+What changed since release 1.0:
+
+- The functional ECO build (`make eco2`, specification section 14) is new.
+  It mends the overflow flag of an early ABORT: after a capture that ended
+  in overflow, an acquisition aborted before it takes a byte now returns
+  flags 0x02, as the interface gives, where the earlier builds could return
+  0x0A. It rewires 15 spare gates of the kit release 1.1 build and reroutes
+  28 nets; no cell is added, removed or moved, and only the masks M1 to M7
+  and V1 to V6 change (integration notes, section 11).
+- The new bench run `test=early_abort` (test plan, section 6) belongs to the
+  functional ECO build's bench. It fails on the frozen RTL with 71 flag
+  misses and passes on the mended RTL and on its netlists.
+- `make handoff-eco2` gives the new build's views. Their clock latencies
+  equal the ECO build's to 0.1 ps, input setup and hold differ by up to
+  2.4 ps, and `s_axis_tdata[31]` gains 1.08 fF of input capacitance (run
+  r16, section 5; integration notes, section 11).
+- The frozen build, the ECO build and their views are unchanged; `make
+  signoff` now also judges the functional ECO build.
+
+What stays open after release 1.1 is listed under *What is closed and what
+is open* below: the early-ABORT flag in the frozen and the ECO build,
+mutant 99 on the mended RTL with the reset-pulse case and the monitor
+weakness that a probe found, the memory clock trial, the rtl check's random
+part and the SRAM estimates. The own equivalence run of the functional ECO,
+inconclusive at the release, proves it since run r17, which changed the
+equivalence target and no input of the builds or the sign-offs.
 
 ## Release 1.0
 
@@ -103,12 +166,13 @@ the core to the die on every side.
 Closed in this checkout: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the review table with the review of the ECO plan
 (`doc/design_review.rst`), the test plan (`doc/test_plan.rst`), the
-bit-exact model, the RTL, the self-checking bench with eleven runs,
-constraints for modes func and shift, the flow from RTL to a filled, routed
-GDS, kit release 1.1 built by script, the ECO stage, the whole sign-off of
-both builds with the release bars from one clean checkout (r13), the
-hand-off views of both builds and the integration notes
-(`doc/integration.rst`). The signoff pending list is empty.
+bit-exact model, the RTL, the self-checking bench with eleven runs and the
+functional ECO's twelfth, constraints for modes func and shift, the flow
+from RTL to a filled, routed GDS, kit release 1.1 built by script, the ECO
+stage, the functional ECO stage, the whole sign-off of all three builds
+with the release bars from one clean checkout (r16), the hand-off views of
+the three builds and the integration notes (`doc/integration.rst`). The
+signoff pending list is empty.
 
 Work of the last passes, each in a run record:
 
@@ -121,48 +185,61 @@ Work of the last passes, each in a run record:
   and the test plan gives the reasons why they change no output.
 - The ECO build's whole sign-off passed and wrote its record (r12), and
   release 1.0 judged both builds (r13).
+- The early-ABORT overflow flag is mended by the functional ECO in metal
+  (r14). Its first whole sign-off failed on its own fault, which needed a
+  RESULT held back by the response stream. With that case in the bench the
+  sign-off passed and wrote its record (r15, on a commit that was lost
+  before it landed), and release 1.1 judged all three builds again on the
+  landed commit (r16).
+- `make eco2-equivalence` now proves the functional ECO's routed netlist
+  equal to the mended RTL in two minutes (r17). It had ended without a
+  proof in r14 and r15, because one register kept by the ECO carries
+  another name in the mended synthesis's tables than in the netlist.
 
 Open:
 
-- Without a core reset, an ABORT soon after a START reports the previous
-  capture's overflow flag (test plan, section 6): flags 0x0A where the
-  interface gives 0x02. The frozen build and the kit release 1.1 ECO build
-  keep this. The new run `test=early_abort` fails on the frozen RTL with 38
-  flag misses and passes on the mended RTL (`make early-abort`).
-- The functional ECO build (`make eco2`, specification section 14) mends it
-  in metal: 15 spare gates rewired, 0 cells added, removed or moved, masks M1
-  to M7 and V1 to V6 changed. Its whole sign-off (run r14) passed 28 checks
-  and failed one: its fault `overflow_clear_dropped` is not caught by the
-  bench, which has no early ABORT in FLUSH whose RESULT is held back by the
-  response stream. It is not signed off, and release 1.1 has not been run.
-- `make eco2-equivalence` was inconclusive at its 900 s budget (run r14).
-  Mutant 99 survives on the mended RTL (test plan, section 6.3).
+- The frozen build and the kit release 1.1 ECO build keep the fault that
+  the functional ECO build mends: without a core reset, an ABORT soon after
+  a START reports the previous capture's overflow flag (test plan, section
+  6), flags 0x0A where the interface gives 0x02. The run `test=early_abort`
+  fails on their RTL with 71 flag misses (`make early-abort`). A host on
+  either build should ignore bit 3 of an aborted RESULT.
+- Mutant 99 survives on the mended RTL. A probe on a copy found a case that
+  kills it, a core reset pulse between the START's edge and the next one,
+  and showed that the bench's port monitor misses such a pulse (test plan,
+  section 6.3). Neither is in the bench yet, since the functional ECO
+  build's sign-off and release 1.1 would have to run again.
 - A trial that hangs each memory's clock buffer one level higher cut hold
   buffers to 4,091 and raised setup slack at SS to +90.5 ps, but its clocks
   check did not finish, so it is not in the frozen build (r09, section 5).
-  The frozen clock tree cannot change in the ECO.
-- The rtl check proves 13,042 of the 16,080 next states. The other 3,038
-  rest on 64 random runs of 20,000 cycles. Crossings judge the
-  synchronizers' structure only, and do not search mode shift.
+  The frozen clock tree cannot change in the ECO builds.
+- The rtl check proves 13,042 of the 16,080 next states (13,041 in the
+  functional ECO build). The others rest on 64 random runs of 20,000
+  cycles. Crossings judge the synchronizers' structure only, and do not
+  search mode shift.
 - The SRAMs are black boxes in the GDS. The integrator merges their
   layouts, and their figures are estimates (typical timing view only).
 
 ## Own checks
 
 The sign-off command does not trace scan chains, look for unknown values
-after reset, hold the layout to its floorplan targets or count the cells
-that kit release 1.1 bans. Short scripts of the project do that
-(`make own-checks`, also run by `make signoff`, which runs the scan shift,
-the layout figures and the banned cells on the ECO build too); each is seen
-to fail on bad inputs in `tests/own_checks`.
+after reset, hold the layout to its floorplan targets, count the cells that
+kit release 1.1 bans, run the early-ABORT run on the frozen RTL, or compare
+the functional ECO's cells and wires with its start. Short scripts of the
+project do that (`make own-checks`, also run by `make signoff`, which runs
+the scan shift, the layout figures and the banned cells on both ECO builds
+too, then `make early-abort eco2-masks`); each is seen to fail on bad
+inputs in `tests/own_checks` or, for the early-ABORT run, on the frozen RTL.
 
-| Check | Target | Result in run r13 |
+| Check | Target | Result in run r16 |
 |---|---|---|
-| `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk) |
-| `four-state` | no control output unknown after reset, RTL (review R6) | pass |
-| `four-state-netlist` | the same on the synthesized netlist | pass |
-| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0% (both builds; the ECO build's by hand) |
-| `banned-cells` | no cell that kit release 1.1 bans | 0 in the frozen build, 0 in the ECO build |
+| `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk), each build |
+| `four-state` | no control output unknown after reset, RTL (review R6) | pass (frozen RTL) |
+| `four-state-netlist` | the same on the synthesized netlist | pass (frozen synthesized netlist) |
+| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0%, each build |
+| `banned-cells` | no cell that kit release 1.1 bans | 0 in each build |
+| `early-abort` | the early-ABORT run fails on the frozen RTL on flag misses alone and passes on the mended RTL | frozen RTL fails with 71 flag misses and no other line; mended RTL passes |
+| `eco2-masks` | no cell added, removed, moved or resized, no net rewired outside the changed set | pass: 0 added, removed, moved or resized, 28 nets rewired, 0 outside the changed set |
 
 `make handoff` checks its own views (pins on their edges, M9 straps, every
 port with arcs, clock latency rising from FF to SS), and `make
@@ -180,8 +257,8 @@ supply), an equivalence proof of that netlist against the RTL, the early
 sign-off on the placed design, the floorplan and scan check, and the tests of
 the flow's checks and of the own checks, and the early-ABORT run on the
 frozen and the mended RTL. `.ci/run` installs what it needs and calls it.
-On a clean checkout of commit c2c5fad, beside a whole sign-off run, it took
-28 minutes and passed (4 passed, 0 failed).
+On a clean checkout of commit 6f8c05a, with an empty `HOME` and beside the
+release run r16, it took 20 minutes and passed (4 passed, 0 failed).
 
 ## Main targets
 
