@@ -688,9 +688,10 @@ accepted START itself was tried first as the clear, but it is decoded late
 from the request parser, 430 um from the flag registers, and missed setup at
 SS by 315 ps with spare buffers on the way (run r14).
 
-The RTL change is the patch ``eco/rtl_fix.patch``, and the bench's new run
-is ``eco/bench_early_abort.patch``. ``make eco2-sources`` applies both to
-copies, so the frozen RTL and bench are unchanged.
+The RTL change is the patch ``eco/rtl_fix.patch``. The bench's new run,
+``test=early_abort``, is part of the bench, and ``make eco2-sources`` adds
+its entry to the runs of a patched copy, so the frozen RTL and its runs are
+unchanged.
 
 14.2 Cone of the change
 -----------------------

@@ -222,9 +222,10 @@ shows (specification, section 14.1).
 6.2 Early ABORT run
 -------------------
 
-The run ``test=early_abort,case=single_bin`` is added to a copy of the bench
-by a patch, ``eco/bench_early_abort.patch``, and belongs to the bench of the
-functional ECO build. It aborts an acquisition at every cycle offset after
+The run ``test=early_abort,case=single_bin`` belongs to the bench of the
+functional ECO build. Its test is part of the bench's sources, and
+``make eco2-sources`` adds its entry to the runs of the mended RTL's copy
+only, since the frozen RTL fails it. It aborts an acquisition at every cycle offset after
 its START, each once after a capture that overflowed (bytes every 0.5 ns,
 its own RESULT checked for flags 0x0A) and once after a capture that did
 not (flags 0x02). The table below gives the three ways the START meets the

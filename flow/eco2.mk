@@ -5,14 +5,14 @@
 # The fragment is read after eco.mk, whose routed layout is its start.
 ECO2_DIR            = build/eco2
 ECO2_RTL_PATCH      = eco/rtl_fix.patch
-ECO2_BENCH_PATCH    = eco/bench_early_abort.patch
 ECO2_RUN            = +test=early_abort +case=single_bin
 
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-# src holds the mended RTL with the new bench run, frozen_src the frozen RTL
-# with the same bench, on which the new run must fail.
+# src holds the mended RTL with the early-ABORT run added to the bench's
+# runs, frozen_src the frozen RTL with the same runs, on which that run must
+# fail. The run's test is part of the bench; only its entry is added here.
 ECO2_SRC_DIR        = $(ECO2_DIR)/src
 ECO2_FROZEN_SRC_DIR = $(ECO2_DIR)/frozen_src
 ECO2_DESIGN         = $(ECO2_SRC_DIR)/design.json
@@ -20,15 +20,15 @@ ECO2_FROZEN_DESIGN  = $(ECO2_FROZEN_SRC_DIR)/design.json
 ECO2_RTL_FILES      = $(addprefix $(ECO2_SRC_DIR)/,$(RTL_FILES))
 
 $(ECO2_DIR)/src.stamp: FORCE
-	@$(STAMP) $@ design.json rtl tb scripts/eco_sources.py $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH) -- $(ECO2_RUN)
+	@$(STAMP) $@ design.json rtl tb scripts/eco_sources.py $(ECO2_RTL_PATCH) -- $(ECO2_RUN)
 
 $(ECO2_DESIGN): $(ECO2_DIR)/src.stamp
 	$(PYTHON) scripts/eco_sources.py --out $(ECO2_SRC_DIR) \
-	  $(addprefix --patch ,$(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH)) --add-run "$(ECO2_RUN)"
+	  --patch $(ECO2_RTL_PATCH) --add-run "$(ECO2_RUN)"
 
 $(ECO2_FROZEN_DESIGN): $(ECO2_DIR)/src.stamp
 	$(PYTHON) scripts/eco_sources.py --out $(ECO2_FROZEN_SRC_DIR) \
-	  $(addprefix --patch ,$(ECO2_BENCH_PATCH)) --add-run "$(ECO2_RUN)"
+	  --add-run "$(ECO2_RUN)"
 
 eco2-sources: $(ECO2_DESIGN) $(ECO2_FROZEN_DESIGN)
 
