@@ -234,30 +234,46 @@ Let *t*\ :sub:`s` be the cycle in which the START packet's last beat
 transfers. With reuse set, FILTER begins in cycle *t*\ :sub:`s` + 2. Without
 reuse, capture is armed in cycle *t*\ :sub:`s` + 2, and FILTER begins two
 cycles after the last snapshot word is written. From FILTER on every phase
-has the exact length below, with N the bin count and LANES = 4.
+has the exact length below. N is the bin count, LANES the number of FFT
+lanes and S the number of snapshot samples the correlator takes in a cycle.
+The block is built with LANES = 4 and S = 16. The timing holds for LANES =
+2, 4 or 8 and S = 4, 8 or 16, the values a build of the block may take.
 
-==========  ==============================  ================
-Phase       Length in cycles                At LANES = 4
-==========  ==============================  ================
+==========  ==============================  =========================
+Phase       Length in cycles                LANES = 4, S = 16
+==========  ==============================  =========================
 FILTER      T\ :sub:`F` = 4,096 + 32         4,128
 REPLICA     T\ :sub:`R` = 512 + 32           544
-FORWARD     3 x 6 x T\ :sub:`S`              19,008
+FORWARD     18 x T\ :sub:`S`                 19,008
 SEARCH      N x T\ :sub:`B`                  N x 12,688
-CORRELATE   see below
-==========  ==============================  ================
+CORRELATE   T\ :sub:`L` + 13                 1,050
+==========  ==============================  =========================
 
-Here T\ :sub:`S` = 4,096 / LANES + 32 is the length of one transform stage and
-T\ :sub:`B` = 12 x T\ :sub:`S` + 16 the length of one bin. CORRELATE begins
-right after SEARCH, in cycle *c*\ :sub:`0`. The correlator reads snapshot word
-*w* (0 to 255) at the memory in cycle *c*\ :sub:`0` + 17 + 4\ *w*, so the last
-snapshot read is in cycle *c*\ :sub:`0` + 1,037. The RESULT header is offered
-on ``m_axis`` exactly 13 cycles after that read, when the output is free. This
-latency is the correlator latency, and the limit on it is 13 cycles.
+The terms are given below.
+
+=================  ==================================  ===========  ==================
+Term               Formula                             LANES = 4,   Meaning
+                                                       S = 16
+=================  ==================================  ===========  ==================
+T\ :sub:`S`        4,096 / LANES + 32                  1,056        one transform stage
+T\ :sub:`B`        12 x T\ :sub:`S` + 16               12,688       one bin
+T\ :sub:`L`        17 + 255 x 64 / S                   1,037        last snapshot read
+                                                                    in CORRELATE
+=================  ==================================  ===========  ==================
+
+CORRELATE begins right after SEARCH, in cycle *c*\ :sub:`0`. A snapshot word
+holds 64 samples, so it lasts 64 / S cycles in the correlator, which reads
+word *w* (0 to 255) at the memory in cycle *c*\ :sub:`0` + 17 + *w* x 64 / S.
+The last snapshot read is therefore in cycle *c*\ :sub:`0` + T\ :sub:`L`. The
+RESULT header is offered on ``m_axis`` exactly 13 cycles after that read,
+when the output is free. This latency is the correlator latency, and the
+limit on it is 13 cycles whatever S is. A bin must take at most 54,000 /
+LANES cycles, so T\ :sub:`B` x LANES is at most 54,000 (50,752 at LANES = 4).
 
 The result's cycle counters hold FILTER to the end of FORWARD (preparation),
 SEARCH, and CORRELATE up to the RESULT header (correlation), so
 preparation = T\ :sub:`F` + T\ :sub:`R` + 18 x T\ :sub:`S`, search =
-N x T\ :sub:`B` and correlation = 1,050.
+N x T\ :sub:`B` and correlation = T\ :sub:`L` + 13.
 
 4.2 Detection and results
 -------------------------
@@ -292,7 +308,7 @@ Two responses ready in one cycle                          RESULT first, then the
 ``m_axis_tready`` low while a response waits              ``s_axis_tready`` low until it is taken
 Front-end reset while capture is armed                    RESULT with capture error set
 CODE_LOAD, CONFIG or START during a RESULT                refused BUSY until its last beat is taken
-ABORT in cycle *c*\ :sub:`0` + 1,048 or later             the RESULT, not marked aborted, then ACK
+ABORT in cycle *c*\ :sub:`0` + T\ :sub:`L` + 11 or later   the RESULT, not marked aborted, then ACK
 START, ``fe_rst_n`` rising in *t*\ :sub:`s` + 2 or later  RESULT with capture error set
 START, ``fe_rst_n`` rising in *t*\ :sub:`s` + 1           captured as usual
 ========================================================  ==============================================

@@ -65,7 +65,13 @@ Module                 Clock      Content
 =====================  =========  ==============================================
 
 Constants shared by the units (LANES, shifts, opcodes and phase lengths) are
-in ``acq_pkg``.
+in ``acq_pkg``. Two sizes set the timing at the ports: LANES, the number of
+FFT lanes (2, 4 or 8), and S, the snapshot samples the correlator takes in
+a cycle (4, 8 or 16). The block is built with LANES = 4 and S = 16, and
+*Siskin-ACQ interface*, section 4.1, gives every phase length and result
+counter in these two. The testbench takes both as defines (``ACQ_LANES``
+and ``ACQ_CORR_SAMPLES``) with these values as defaults, so a build with
+other values is judged by the same bench.
 
 2 Clocks, resets and modes
 ==========================
@@ -355,9 +361,11 @@ Each correlator sums, exactly,
 and its power is re(*Z*)\ :sup:`2` + im(*Z*)\ :sup:`2`, a 37-bit value. The
 largest of the 27 powers is the main peak, ties going to the lowest index
 9 x (*o* + 1) + *d*. Its delay *D*\ :sub:`d` is the refined delay in quarter
-chips and *o* the Doppler offset. The array takes 16 samples a cycle, so one
-snapshot word lasts four cycles and each accumulator adds 16 terms in one
-cycle.
+chips and *o* the Doppler offset. The array takes S = 16 samples a cycle, so
+one 64-sample snapshot word lasts 64 / S = 4 cycles and each accumulator adds
+16 terms in one cycle. Word *w* is read in cycle 17 + *w* x 64 / S of
+CORRELATE and the last in cycle T\ :sub:`L` = 17 + 255 x 64 / S = 1,037
+(*Siskin-ACQ interface*, section 4.1).
 
 9 Test
 ======
