@@ -582,17 +582,37 @@ Liberty, and its check passed on them. The set has the same files as the ECO
 build's (section 9), and every file is new: the GDS, netlist and SPEF carry
 the patch, and the LEF, SDC, pin order and Liberty are written again from
 it. The abstract, pin order and supply straps are those of the ECO build.
-The interface timing of the models follows the ECO build's closely (run
-r16, section 5). Clock latency and clock-to-output differ by at most 0.1 ps
-at every corner. Input setup and hold differ by at most 2.4 ps, at
-``s_axis_tdata[31]`` and ``m_axis_tready``. The input capacitance of
-``s_axis_tdata[31]`` rises by 1.08 fF (46.19 to 47.27 fF) and that of
-``s_axis_tdata[27]`` by 0.22 fF, while every other port changes by less
-than 0.02 fF. The wires of these ports are unchanged (mask check), so the
-difference comes from the extraction of the rerouted nets beside them. A
-top that drives these two ports must use the functional ECO build's
-models. The table below gives the SS figures that section 10.3 lists for
-the ECO build.
+The interface timing of the models follows the ECO build's closely.
+``make handoff-compare`` compares the two builds' models corner by corner,
+value by value over every table, pin capacitance and limit, and writes its
+report to ``build/handoff/compare/eco_eco2.txt``. Tables with different
+indexes are both interpolated onto the union of the indexes. The target
+fails where a port, arc or table stands in one model only, where a timing
+value moves by more than 5 ps, about 1% of the stream ports' outside budget
+(section 6.1), and where a capacitance moves by more than 2 fF, which slows
+the budgets' input driver by about 3 ps at SS. Both limits are about twice
+the largest change found. The target passes on these views, with the
+largest changes below.
+
+========================  ========  ========  ========
+Largest change            FF        TT        SS
+========================  ========  ========  ========
+Clock tree path           0.03 ps   0.03 ps   0.03 ps
+Clock-to-output           0.05 ps   0.07 ps   0.10 ps
+Minimum period            0.47 ps   0.00 ps   0.01 ps
+Input setup               2.35 ps   1.94 ps   2.00 ps
+Input hold                1.70 ps   1.75 ps   1.81 ps
+Input capacitance         1.080 fF  1.080 fF  1.080 fF
+========================  ========  ========  ========
+
+Setup and hold change most at ``s_axis_tdata[31]``, and setup at FF at
+``m_axis_tready``. The input capacitance of ``s_axis_tdata[31]`` rises by
+1.08 fF (46.19 to 47.27 fF at SS) and that of ``s_axis_tdata[27]`` by
+0.22 fF, while every other port changes by less than 0.02 fF. The wires of
+these ports are unchanged (mask check), so the difference comes from the
+extraction of the rerouted nets beside them. A top that drives these two
+ports must use the functional ECO build's models. The table below gives the
+SS figures that section 10.3 lists for the ECO build.
 
 ===================================  ==============  ==============
 Figure at SS (ps)                    ECO             Functional ECO

@@ -95,6 +95,23 @@ handoff-eco: $(ECO_DB)
 handoff-eco2: $(ECO2_DIR)/6_eco2.odb
 	$(call handoff_kit11,$(ECO2_DIR),6_eco2,build/handoff/eco2)
 
+# ----------------------------------------------------------------------------
+# Timing models of two view sets
+# ----------------------------------------------------------------------------
+# The ECO view sets are written by a make of their own (handoff-eco,
+# handoff-eco2), so a missing model of theirs stops this target and is not
+# built.
+COMPARE_FIRST      ?= build/handoff/eco
+COMPARE_SECOND     ?= build/handoff/eco2
+COMPARE_REPORT     ?= build/handoff/compare/$(notdir $(COMPARE_FIRST))_$(notdir $(COMPARE_SECOND)).txt
+COMPARE_MODELS      = $(foreach folder,$(COMPARE_FIRST) $(COMPARE_SECOND), \
+                        $(foreach corner,$(HANDOFF_CORNERS),$(folder)/$(DESIGN_NAME)_$(corner).lib))
+
+handoff-compare: $(COMPARE_MODELS) scripts/compare_views.py
+	mkdir -p $(dir $(COMPARE_REPORT))
+	$(PYTHON) scripts/compare_views.py $(COMPARE_FIRST) $(COMPARE_SECOND) --report $(COMPARE_REPORT) \
+	  --corners $(HANDOFF_CORNERS) --design $(DESIGN_NAME)
+
 test-handoff:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/handoff
 
@@ -111,4 +128,4 @@ picture-units:
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(UNITS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
 	  --png $(UNITS_PICTURE) --title "$(UNITS_TITLE)"
 
-.PHONY: handoff handoff-eco handoff-eco2 test-handoff picture-units
+.PHONY: handoff handoff-eco handoff-eco2 handoff-compare test-handoff picture-units

@@ -281,6 +281,7 @@ release run r16, it took 20 minutes and passed (4 passed, 0 failed).
 | `make eco2` | the functional ECO on the kit release 1.1 layout in `build/eco2`: spares rewired, changed nets routed alone, views, timing, changed paths |
 | `make eco2-masks` | cells and wires of the functional ECO against its start |
 | `make handoff`, `make handoff-eco`, `make handoff-eco2` | hand-off views of the frozen, the ECO and the functional ECO build in `build/handoff` |
+| `make handoff-compare` | the Liberty models of the ECO and the functional ECO build compared value by value, report in `build/handoff/compare` |
 | `make picture-units` | the placement with each unit in its own colour |
 | `python3 scripts/run_bench.py` | the bench alone |
 
