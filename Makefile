@@ -11,6 +11,7 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 include scripts/own_checks.mk
+include tests/bench_params/bench_params.mk
 
 PYTHON            ?= python3
 export FLOW_SCRIPTS = flow

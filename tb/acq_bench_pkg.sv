@@ -2,30 +2,48 @@
 // acq_bench_pkg.sv : testbench constants and packet helpers
 // ============================================================================
 
+// FFT lanes and correlator samples a cycle of the design under test
+`ifndef ACQ_LANES
+`define ACQ_LANES 4
+`endif
+`ifndef ACQ_CORR_SAMPLES
+`define ACQ_CORR_SAMPLES 16
+`endif
+
 package acq_bench_pkg;
 
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int LANES          = 4;
+  localparam int LANES          = `ACQ_LANES;
+  localparam int CORR_SAMPLES   = `ACQ_CORR_SAMPLES;
   localparam int SNAPSHOT_BYTES = 8192;
+  localparam int SNAPSHOT_WORDS = 256;
+  localparam int WORD_SAMPLES   = 64;
   localparam int CODE_BEATS     = 64;
   localparam int RESULT_BEATS   = 5;
 
   // ==========================================================================
   // Acquisition timing in core cycles
   // ==========================================================================
-  localparam int T_STAGE     = 4096 / LANES + 32;
-  localparam int T_FILTER    = 4096 + 32;
-  localparam int T_REPLICA   = 512 + 32;
-  localparam int T_FORWARD   = 3 * 6 * T_STAGE;
-  localparam int T_PREPARE   = T_FILTER + T_REPLICA + T_FORWARD;
-  localparam int T_BIN       = 12 * T_STAGE + 16;
-  localparam int T_LAST_READ = 1037;
-  localparam int T_RESULT    = 13;
-  localparam int T_CORRELATE = T_LAST_READ + T_RESULT;
-  localparam int T_ARM       = 2;
-  localparam int ARM_EDGES   = 8;
+  localparam int T_S       = 4096 / LANES + 32;
+  localparam int T_B       = 12 * T_S + 16;
+  localparam int T_F       = 4096 + 32;
+  localparam int T_R       = 512 + 32;
+  localparam int T_FORWARD = 3 * 6 * T_S;
+  localparam int T_PREPARE = T_F + T_R + T_FORWARD;
+  localparam int T_ARM     = 2;
+  localparam int ARM_EDGES = 8;
+
+  // correlator, counted from the first cycle of CORRELATE
+  localparam int T_WORD       = WORD_SAMPLES / CORR_SAMPLES;
+  localparam int T_FIRST_READ = 17;
+  localparam int T_L          = T_FIRST_READ + (SNAPSHOT_WORDS - 1) * T_WORD;
+  localparam int T_RESULT     = 13;
+  localparam int T_CORRELATE  = T_L + T_RESULT;
+
+  // An ABORT from this cycle on no longer marks the RESULT aborted.
+  localparam int T_ABORT_LATE = T_L + 11;
 
   // front-end clock of the specification, in ns
   localparam real FE_PERIOD = 15.258;
@@ -167,7 +185,7 @@ package acq_bench_pkg;
   function automatic logic [63:0] counters_word(int bin_total);
     logic [63:0] word;
     word = '0;
-    word[23:0]  = 24'(bin_total * T_BIN);
+    word[23:0]  = 24'(bin_total * T_B);
     word[47:24] = 24'(T_PREPARE);
     word[63:48] = 16'(T_CORRELATE);
     return word;

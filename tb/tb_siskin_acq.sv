@@ -463,7 +463,7 @@ module tb_siskin_acq;
     function automatic longint acquisition_timeout(int bin_total, bit reuse, int first_edge);
       longint capture;
       capture = reuse ? 0 : longint'((real'(first_edge + SNAPSHOT_BYTES) + 8.0) * bus.fe_period / bus.clk_period) + 200;
-      return capture + T_ARM + T_PREPARE + longint'(bin_total) * T_BIN + T_CORRELATE + 2000;
+      return capture + T_ARM + T_PREPARE + longint'(bin_total) * T_B + T_CORRELATE + 2000;
     endfunction
 
     // Offer cycle of the RESULT header after START; without reuse the capture
@@ -513,9 +513,9 @@ module tb_siskin_acq;
       latency = r.offer_cycle - started;
       filter_start = r.offer_cycle - longint'(r.beat[3][63:48]) - longint'(r.beat[3][23:0]) - longint'(r.beat[3][47:24]);
       if (reuse) begin
-        if (latency != T_ARM + T_PREPARE + longint'(bin_total) * T_BIN + T_CORRELATE) begin
+        if (latency != T_ARM + T_PREPARE + longint'(bin_total) * T_B + T_CORRELATE) begin
           bus.fail($sformatf("%s: R2 RESULT offered %0d cycles after START, expected %0d", what, latency,
-                         T_ARM + T_PREPARE + longint'(bin_total) * T_BIN + T_CORRELATE));
+                         T_ARM + T_PREPARE + longint'(bin_total) * T_B + T_CORRELATE));
         end
         if (filter_start != started + T_ARM) begin
           bus.fail($sformatf("%s: R2 counters put FILTER at START + %0d, expected + %0d", what,
@@ -644,7 +644,7 @@ module tb_siskin_acq;
       longint      bin_lane;
       longint      corr_latency;
 
-      bus.fe_period = 15.258;
+      bus.fe_period = FE_PERIOD;
       base = case_argument("case");
       other = case_argument("case2");
       if (base == null || other == null) return;
@@ -670,12 +670,12 @@ module tb_siskin_acq;
       configure(other.config_word, {other.name, " config"});
       acquire(other, 1'b1, 0, FE_IDLE, {other.name, " reuse"}, r);
       other_latency = r.offer_cycle - acquisition_start;
-      other_corr = other_latency - (T_ARM + T_PREPARE + longint'(other_bins) * T_BIN + T_LAST_READ);
+      other_corr = other_latency - (T_ARM + T_PREPARE + longint'(other_bins) * T_B + T_L);
 
       configure(base.config_word, {base.name, " config"});
       acquire(base, 1'b1, 0, FE_IDLE, {base.name, " reuse"}, r);
       base_latency = r.offer_cycle - acquisition_start;
-      base_corr = base_latency - (T_ARM + T_PREPARE + longint'(base_bins) * T_BIN + T_LAST_READ);
+      base_corr = base_latency - (T_ARM + T_PREPARE + longint'(base_bins) * T_B + T_L);
       for (int b = 1; b < RESULT_BEATS; b++) begin
         if (r.beat[b] !== first_result[b]) bus.fail($sformatf("reuse beat %0d differs from the captured run", b));
       end
@@ -695,8 +695,8 @@ module tb_siskin_acq;
         bus.fail($sformatf("R2 search counter %0d disagrees with %0d cycles per bin at the ports",
                            r.beat[3][23:0], (base_latency - other_latency) / (base_bins - other_bins)));
       end
-      if (longint'(r.beat[3][63:48]) != base_corr + T_LAST_READ) begin
-        bus.fail($sformatf("R2 correlation counter %0d, ports give %0d", r.beat[3][63:48], base_corr + T_LAST_READ));
+      if (longint'(r.beat[3][63:48]) != base_corr + T_L) begin
+        bus.fail($sformatf("R2 correlation counter %0d, ports give %0d", r.beat[3][63:48], base_corr + T_L));
       end
       if (longint'(r.beat[3][47:24]) + longint'(r.beat[3][23:0]) + longint'(r.beat[3][63:48]) + T_ARM != base_latency) begin
         bus.fail($sformatf("R2 counters add up to %0d cycles, ports give %0d", longint'(r.beat[3][47:24]) +
@@ -910,11 +910,11 @@ module tb_siskin_acq;
       longint offset;
       offset = at - filter_start;
       if (offset < 0) return PHASE_CAPTURE;
-      if (offset < T_FILTER) return PHASE_FILTER;
-      if (offset < T_FILTER + T_REPLICA) return PHASE_REPLICA;
+      if (offset < T_F) return PHASE_FILTER;
+      if (offset < T_F + T_R) return PHASE_REPLICA;
       if (offset < T_PREPARE) return PHASE_FORWARD;
-      if (offset < T_PREPARE + longint'(bin_total) * T_BIN) return PHASE_SEARCH;
-      if (offset < T_PREPARE + longint'(bin_total) * T_BIN + T_CORRELATE) return PHASE_CORRELATE;
+      if (offset < T_PREPARE + longint'(bin_total) * T_B) return PHASE_SEARCH;
+      if (offset < T_PREPARE + longint'(bin_total) * T_B + T_CORRELATE) return PHASE_CORRELATE;
       return PHASE_IDLE;
     endfunction
 
@@ -997,9 +997,9 @@ module tb_siskin_acq;
       send_one(header(OP_STATUS, tag, 48'd0));
       probes.push_back('{sent: last_end_cycle, tag: tag});
       wait (bus.fe_done);
-      offsets = '{100, T_FILTER - 300, T_FILTER + 200, T_FILTER + T_REPLICA + 2000,
-                  T_PREPARE + 500, T_PREPARE + longint'(c.bin_count()) * T_BIN - 400,
-                  T_PREPARE + longint'(c.bin_count()) * T_BIN + 300};
+      offsets = '{100, T_F - 300, T_F + 200, T_F + T_R + 2000,
+                  T_PREPARE + 500, T_PREPARE + longint'(c.bin_count()) * T_B - 400,
+                  T_PREPARE + longint'(c.bin_count()) * T_B + 300};
       foreach (offsets[i]) begin
         while (bus.cycle < bus.fe_last_cycle + 30 + offsets[i]) @(negedge bus.clk);
         tag = new_tag();
@@ -1018,7 +1018,7 @@ module tb_siskin_acq;
       end
       next_response(r, acquisition_timeout(c.bin_count(), 1'b0, ARM_EDGES), "RESULT under back-pressure");
       check_result(r, c, acquisition_tag, acquisition_start, 1'b0, "RESULT under back-pressure");
-      filter_start = r.offer_cycle - T_CORRELATE - longint'(c.bin_count()) * T_BIN - T_PREPARE;
+      filter_start = r.offer_cycle - T_CORRELATE - longint'(c.bin_count()) * T_B - T_PREPARE;
       foreach (probes[i]) begin
         int want;
         want = phase_at(probes[i].sent, filter_start, c.bin_count());
@@ -1101,7 +1101,7 @@ module tb_siskin_acq;
       // real rate and the FIFO holds one; the next capture must match the model
       bus.section("R3 short core reset in mid-capture");
       prepare_case(c);
-      set_fe_period(15.258);
+      set_fe_period(FE_PERIOD);
       start_acquisition(c, 1'b0, ARM_EDGES, FE_JUNK);
       wait (bus.fe_index >= 300);
       @(posedge bus.fe_clk);
@@ -1127,7 +1127,7 @@ module tb_siskin_acq;
 
       bus.section("core reset in mid-search");
       start_acquisition(c, 1'b1, 0, FE_IDLE);
-      while (bus.cycle < acquisition_start + T_ARM + T_PREPARE + T_BIN / 2) @(negedge bus.clk);
+      while (bus.cycle < acquisition_start + T_ARM + T_PREPARE + T_B / 2) @(negedge bus.clk);
       check_status("before reset in search", PHASE_SEARCH);
       pulse_core_reset(10);
       forget_state();
@@ -1174,7 +1174,7 @@ module tb_siskin_acq;
 
       bus.section("abort in FORWARD keeps the snapshot");
       start_acquisition(first, 1'b1, 0, FE_JUNK);
-      while (bus.cycle < acquisition_start + T_ARM + T_FILTER + T_REPLICA + 3000) @(negedge bus.clk);
+      while (bus.cycle < acquisition_start + T_ARM + T_F + T_R + 3000) @(negedge bus.clk);
       abort_acquisition("ABORT in FORWARD");
       check_status("snapshot kept after ABORT in FORWARD", PHASE_IDLE);
 
@@ -1382,23 +1382,25 @@ module tb_siskin_acq;
     endtask
 
     // ABORT with tag 8 at every cycle around the end of a tag-7 acquisition.
-    // An ABORT that transfers three or more cycles before the RESULT header
-    // aborts it. Either way one RESULT comes first, then the ACK, then nothing.
+    // An ABORT that transfers before cycle T_ABORT_LATE of CORRELATE aborts
+    // it. Either way one RESULT comes first, then the ACK, then nothing.
     task automatic review_abort_race(test_case c);
       response_t r;
       longint    result_cycle;
       longint    offset;
+      int        late;
       int        aborted;
       int        finished;
       string     what;
       bus.section("ABORT around the end of an acquisition");
+      late = T_ABORT_LATE - T_CORRELATE;
       aborted = 0;
       finished = 0;
-      for (int lead = -5; lead <= 1; lead++) begin
+      for (int lead = late - 3; lead <= late + 3; lead++) begin
         send_one(header(OP_START, 8'h07, 48'd1));
         acquisition_start = last_end_cycle;
         acquisition_tag = 8'h07;
-        result_cycle = last_end_cycle + T_ARM + T_PREPARE + longint'(c.bin_count()) * T_BIN + T_CORRELATE;
+        result_cycle = last_end_cycle + T_ARM + T_PREPARE + longint'(c.bin_count()) * T_B + T_CORRELATE;
         while (bus.cycle < result_cycle + lead - 1) @(negedge bus.clk);
         send_one(header(OP_ABORT, 8'h08, 48'd0));
         offset = last_end_cycle - result_cycle;
@@ -1409,11 +1411,11 @@ module tb_siskin_acq;
         if (r.beat[0][63:56] == OP_RESULT && r.beat[0][1] === 1'b1) begin
           aborted++;
           check_short_result(r, 8'h07, FLAGS_ABORTED, what);
-          if (offset > -3) bus.fail($sformatf("%s: RESULT marked aborted", what));
+          if (offset >= late) bus.fail($sformatf("%s: RESULT marked aborted", what));
         end else begin
           finished++;
           check_result(r, c, 8'h07, acquisition_start, 1'b1, what);
-          if (offset <= -3) bus.fail($sformatf("%s: acquisition not aborted", what));
+          if (offset < late) bus.fail($sformatf("%s: acquisition not aborted", what));
         end
         expect_ack(OP_ABORT, 8'h08, what);
         expect_quiet(200, {what, ", after the ACK"});
@@ -1967,6 +1969,21 @@ module tb_siskin_acq;
       finish_bench();
     endtask
   endclass
+
+  // ==========================================================================
+  // Build options
+  // ==========================================================================
+  // Under -Wno-fatal Verilator only warns about an elaboration $fatal, so a
+  // refused value also stops the run at time 0.
+  if (!(LANES inside {2, 4, 8})) begin : lanes_refused
+    $fatal(1, "ACQ_LANES is %0d, allowed are 2, 4 and 8", LANES);
+    initial $fatal(1, "ACQ_LANES is %0d, allowed are 2, 4 and 8", LANES);
+  end
+
+  if (!(CORR_SAMPLES inside {4, 8, 16})) begin : samples_refused
+    $fatal(1, "ACQ_CORR_SAMPLES is %0d, allowed are 4, 8 and 16", CORR_SAMPLES);
+    initial $fatal(1, "ACQ_CORR_SAMPLES is %0d, allowed are 4, 8 and 16", CORR_SAMPLES);
+  end
 
   initial begin : main
     acq_bench bench;

@@ -282,6 +282,7 @@ release run r16, it took 20 minutes and passed (4 passed, 0 failed).
 | `make eco2-masks` | cells and wires of the functional ECO against its start |
 | `make handoff`, `make handoff-eco`, `make handoff-eco2` | hand-off views of the frozen, the ECO and the functional ECO build in `build/handoff` |
 | `make picture-units` | the placement with each unit in its own colour |
+| `make test-bench-params` | the bench's derived timing for every allowed `ACQ_LANES` and `ACQ_CORR_SAMPLES`, a refused value, and the released RTL failing a two-lane bench |
 | `python3 scripts/run_bench.py` | the bench alone |
 
 ## Required tools
