@@ -17,6 +17,8 @@ PACKAGE = ROOT / "rtl" / "acq_pkg.sv"
 POINTS = 4096
 RAW_SAMPLES = 16384
 SNAPSHOT_BYTES = 8192
+SNAPSHOT_WORDS = 256
+WORD_SAMPLES = 64
 CODE_CHIPS = 4092
 SLOT_CHIPS = 4096
 STAGES = 6
@@ -64,6 +66,7 @@ class Scaling:
 @dataclass(frozen=True)
 class Package:
     lanes: int
+    corr_samples: int
     scaling: Scaling
     default_threshold: int
 
@@ -76,7 +79,7 @@ def read_package(path=PACKAGE):
         arrays[name] = tuple(int(value.split("'d")[-1]) for value in body.split(","))
     threshold = re.search(r"DEFAULT_THRESHOLD\s*=\s*16'h([0-9A-Fa-f_]+)", text)
 
-    required = ["LANES", "SHIFT_PRODUCT", "SHIFT_POWER", "REPLICA_AMPLITUDE", "TWIDDLE_BITS"]
+    required = ["LANES", "CORR_READ_STEP", "SHIFT_PRODUCT", "SHIFT_POWER", "REPLICA_AMPLITUDE", "TWIDDLE_BITS"]
     missing = [name for name in required if name not in scalars]
     missing += [name for name in ("SHIFT_SIDEBAND", "SHIFT_REPLICA", "SHIFT_INVERSE") if name not in arrays]
     if missing or threshold is None:
@@ -94,7 +97,8 @@ def read_package(path=PACKAGE):
         amplitude=int(scalars["REPLICA_AMPLITUDE"]),
         twiddle_bits=int(scalars["TWIDDLE_BITS"]),
     )
-    return Package(int(scalars["LANES"]), scaling, int(threshold.group(1).replace("_", ""), 16))
+    corr_samples = WORD_SAMPLES // int(scalars["CORR_READ_STEP"])
+    return Package(int(scalars["LANES"]), corr_samples, scaling, int(threshold.group(1).replace("_", ""), 16))
 
 
 PKG = read_package()
@@ -469,11 +473,12 @@ def chips_from_beats(beats):
                     dtype=np.int64)
 
 
-def cycle_counters(bin_count, lanes=PKG.lanes):
+def cycle_counters(bin_count, lanes=PKG.lanes, corr_samples=PKG.corr_samples):
     stage = POINTS // lanes + 32
     preparation = (4096 + 32) + (512 + 32) + 18 * stage
     search = bin_count * (12 * stage + 16)
-    correlation = 17 + 4 * 255 + 13
+    last_read = 17 + (SNAPSHOT_WORDS - 1) * (WORD_SAMPLES // corr_samples)
+    correlation = last_read + 13
     return preparation, search, correlation
 
 

@@ -214,6 +214,9 @@ def test_packets():
     chips = signal.random_code(9)
     assert np.array_equal(model.chips_from_beats(model.code_load_beats(chips)), chips)
     assert model.cycle_counters(41) == (23680, 41 * 12688, 1050)
+    assert model.PKG.corr_samples == 16
+    assert model.cycle_counters(3, lanes=2, corr_samples=4) == (42112, 3 * 24976, 4110)
+    assert model.cycle_counters(1, lanes=8, corr_samples=8) == (14464, 6544, 2070)
 
 
 def test_abort_responses():
