@@ -302,3 +302,4 @@ include flow/eco2.mk
 
 include flow/handoff.mk
 include scripts/early_abort.mk
+include scripts/monitor_fault.mk

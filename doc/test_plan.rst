@@ -60,7 +60,9 @@ random 1, 2       4,000 random requests (valid, cut, too long,     interface 3, 
 review            sample overflow, core reset after an overflow,   interface 2, 3.2, 5, 6,
                   short arming pulses, ABORT at phases of          6.1, specification 4
                   ``fe_clk``, 5 ns front-end resets, ABORT
-                  around the end of an acquisition, stream resets
+                  around the end of an acquisition, stream
+                  resets, core reset pulses between two ``clk``
+                  edges after START and in every phase
 ================  ===============================================  ==========================
 
 Each detect run also checks that the refined delay lies within one quarter
@@ -111,9 +113,9 @@ Mutant  Place                       Change                          Outcome
 24      ``acq_corr``, line 164      end of the replica window       caught by detect 1
                                     moved from cycle 1,042 to
                                     1,170
-99      ``acq_capture``, line 187   the unit's reset copy stuck     caught by review;
-                                    at 1                            survives on the mended
-                                                                    RTL (6.3)
+99      ``acq_capture``, line 187   the unit's reset copy stuck     caught by review, on the
+                                    at 1                            mended RTL by its reset
+                                                                    pulses (6.4)
 101     ``acq_fft``, line 204       reset and abort no longer hold  equivalent (5.3)
                                     the command register
 ======  ==========================  ==============================  =======================
@@ -298,10 +300,10 @@ branch coverage                            90%         98.9%
 bench time, all runs                       40 s        35.1 s
 =========================================  ==========  ==============
 
-Mutants 9 and 17 survive as in the frozen RTL. Mutant 99, the capture
-unit's reset copy stuck at 1, survives on the mended RTL. The only capture
-state that then outlives a core reset is the overflow flag, which the
-review run used to catch. The mended RTL clears that flag on every START
+Mutants 9 and 17 survive as in the frozen RTL. Mutant 99, the capture unit's
+reset copy stuck at 1, survived on the mended RTL in run r15. The only
+capture state that then outlives a core reset is the overflow flag, which
+the review run used to catch. The mended RTL clears that flag on every START
 without reuse, and a START with reuse is refused after a core reset, since
 the reset drops the snapshot. The other registers under that reset copy are
 also cleared by the FIFO's read-side reset or loaded again before the first
@@ -327,17 +329,14 @@ RESULT comes more than 172,000 cycles after the START:
 On the mended RTL the same case returns its RESULT after 170,101 cycles and
 passes. Pulses of 0.10 and 0.40 ns kill the mutant. Pulses that contain the
 next edge (0.42 and 0.80 ns), and pulses one or two cycles later, do not.
-The case is not in the bench yet, because the functional ECO build's bench
-is an input of its sign-off and release 1.1, which would both have to run
-again. Until then mutant 99 survives as a listed miss, with a known test
-that kills it.
+The review run now holds these cases (section 6.4). The sign-off of the
+functional ECO build and release 1.1 were run on the bench before them.
 
-The same probe showed a weakness of the bench. Its port monitor samples
-``rst_n`` only at rising edges of ``clk``, so it misses a pulse between two
-edges and then reports ``s_axis_tready`` low for four cycles with no
+The same probe showed a weakness of the bench. Its port monitor sampled
+``rst_n`` only at rising edges of ``clk``, so it missed a pulse between two
+edges and then reported ``s_axis_tready`` low for four cycles with no
 response offered, although that lies inside the reset window of the
-interface (section 6). The monitor must also count falling edges of
-``rst_n``. This is open as well, and applies to the frozen bench too.
+interface (section 6). Section 6.4 gives the mended monitor.
 
 The sign-off's own fault that takes the capture unit's clear out of the
 mended RTL was not caught in run r14, whose early-ABORT run formed every
@@ -352,3 +351,133 @@ without the clear fails it with 33 flag misses, offsets 1 to 33 of the
 ABORT behind a STATUS, and no other line (a copy of the project with the
 fault's edit, run by hand before run r15). The clear is therefore needed,
 and the fault check of run r15 catches it.
+
+6.4 Core reset pulses between clock edges
+-----------------------------------------
+
+Before these cases no run placed a core reset pulse between two rising
+edges of ``clk``. The shortest core pulse was the 5 ns one of the reset
+run, which spans five edges. The review run now ends with such pulses.
+Each falls 0.06 ns after a falling edge of ``clk``, with ``fe_rst_n`` held
+high, and the bench fails a pulse that does not miss or contain the next
+rising edge as intended.
+
+The first group places the pulse right after the edge that takes a START
+without reuse, in cycle *t*\ :sub:`s` + 1 or later, at the widths below.
+Every placement runs twice, once with bytes offered every 1.5 ns through
+the pulse and once with no bytes.
+
+==========  ==========================  ===============================
+Width       Cycle                       Next rising edge
+==========  ==========================  ===============================
+0.10 ns     *t*\ :sub:`s` + 1           missed
+0.40 ns     *t*\ :sub:`s` + 1           missed
+0.42 ns     *t*\ :sub:`s` + 1           contained
+0.80 ns     *t*\ :sub:`s` + 1           contained
+0.30 ns     *t*\ :sub:`s` + 2           missed
+0.30 ns     *t*\ :sub:`s` + 3           missed
+==========  ==========================  ===============================
+
+After each pulse no response may follow for 200 cycles, and STATUS must
+report the reset state (idle, no snapshot, both slots empty, default
+configuration). The bench then loads the code and configuration again and
+starts a capture with bytes every 1.5 ns, whose RESULT is compared with
+the model's in full.
+
+The second group puts one pulse between two edges into each phase of
+another acquisition. STATUS confirms the phase just before the pulse, and
+after it the block must stay quiet and report the reset state. From FILTER
+on, the acquisition is a START with reuse of the snapshot just captured.
+The table below gives where each pulse falls, give or take the few cycles
+of that STATUS. Each pulse follows one of the first eight START cases, so
+the next acquisition to finish after it is the capture of the following
+START case, which is checked against the model.
+
+====================  ========================================================
+Phase                 Pulse
+====================  ========================================================
+CAPTURE, FLUSH        START waiting for the arming round trip of a capture
+                      aborted just before, with ``fe_clk`` at 15.258 ns, at
+                      most 34 cycles after the ABORT
+CAPTURE, arming       the START cases of the first group
+CAPTURE, bytes        after 300 bytes of a capture at 1.5 ns
+FILTER                T\ :sub:`F` / 2 after FILTER begins
+REPLICA               T\ :sub:`F` + T\ :sub:`R` / 2 after FILTER begins
+FORWARD               T\ :sub:`F` + T\ :sub:`R` + T\ :sub:`S` / 2 after FILTER
+                      begins
+SEARCH                preparation + T\ :sub:`B` / 2 after FILTER begins
+CORRELATE             518 cycles after CORRELATE begins
+RESULT leaving        an aborted RESULT held by ``m_axis_tready`` after two
+                      of its five beats
+IDLE                  STATUS offered at the first, second or third falling
+                      edge after the pulse, which must be taken in cycle 4
+                      to 6 after ``rst_n`` rose and report the reset state
+====================  ========================================================
+
+The port monitor now counts falls of ``rst_n`` and ``fe_rst_n`` as events,
+so it sees a pulse of any length. It checks 0.02 ns after every fall of
+``rst_n`` that ``s_axis_tready`` and ``m_axis_tvalid`` are low. The first
+rising edge after a pulse that fell and rose since the previous edge is
+taken as cycle 1 after ``rst_n`` rose. The reset window of the interface
+(low in cycles 1 to 3, high by cycle 6) then applies to it, and the
+packets in flight are ended there. The monitor also fails a RESULT with
+the capture error flag when ``fe_rst_n`` has not fallen since the previous
+RESULT. With the earlier monitor the new cases fail on 23 lines on the
+mended RTL. Four come from the RESULT cut by a pulse, which that monitor
+did not see, and 19 are of the kind below, each inside the reset window:
+
+::
+
+    BENCH FAIL cycle 879289: s_axis_tready low for 4 cycles with no response offered
+
+``make monitor-fault`` shows the monitor failing on its own. It applies
+``tests/monitor/tready_reset.patch`` to a copy of the frozen RTL, which
+drops the asynchronous clear of ``s_axis_tready``, so that the output stays
+high through the pulse until the sequencer's reset copy clears it. The
+target passes only if the review run fails and its first fault line is the
+monitor's. Its output includes the lines below.
+
+::
+
+    BENCH FAIL cycle 45748: s_axis_tready is 1 during core reset, 0.02 ns after rst_n fell
+    BENCH FAIL cycle 879285: s_axis_tready is 1 during core reset, 0.02 ns after rst_n fell
+
+The first line is the long reset after the overflow capture, and the
+second the first pulse between two edges.
+
+With mutant 99 swapped into the mended RTL (``--swap`` of
+``scripts/run_bench.py``), the review run fails on the 0.10 and 0.40 ns
+START cases, with and without bytes, and on nothing before them. The first
+lines are:
+
+::
+
+    BENCH FAIL cycle 932328: 0.10 ns pulse in cycle t_s + 1, no bytes, next capture: no response within 52676 cycles
+    BENCH FAIL cycle 932328: 0.10 ns pulse in cycle t_s + 1, no bytes, next capture: expected RESULT, got 0000000000000000 (0 beats)
+
+The following lines, 14 errors in all, are the same for the other three
+cases or follow from the capture that never finished. The frozen RTL
+(eleven runs) and the mended RTL (twelve runs) pass the whole bench, and
+every log other than the review run's is unchanged. The review run's log
+gains 34 lines at its end and is otherwise unchanged.
+
+The table below gives the cost. Cycles are read from the review run's log.
+Times are the simulator's wall time on a shared machine, from
+``python3 scripts/run_bench.py``, with ``--design
+build/eco2/src/design.json`` for the mended RTL, and from repeated runs of
+the same bench builds. Each range is the lowest and highest of several
+runs.
+
+=========================================  ==================  ==================
+Figure                                     Before              After
+=========================================  ==================  ==================
+review run, cycles                         879,300             1,569,800
+review run, time                           5.0 to 9.2 s        9.1 to 15.1 s
+mended RTL, twelve runs                    22.0 to 28.8 s      26.2 to 38.1 s
+frozen RTL, eleven runs                    20.7 to 27.2 s      25.8 to 37.5 s
+=========================================  ==================  ==================
+
+Each START case costs about 50,800 cycles, almost all of it in its
+capture and one-bin search, and the pulses into phases add 81,000 cycles,
+most of them in reaching SEARCH and CORRELATE. Measured back to back on
+the quietest runs, the review run grew from 5.0 to 9.1 s.

@@ -148,13 +148,35 @@ interface acq_bench_if;
   // Reset bookkeeping
   // ==========================================================================
   int     core_resets     = 0;
+  int     fe_resets       = 0;
   longint edges_in_reset  = 0;
   longint edges_out_reset = 0;
   longint first_take      = 0;
   bit     ready_seen      = 1'b0;
   bit     power_up        = 1'b1;
 
+  // Falls are counted as events, so that a pulse that falls and rises
+  // between two clock edges is seen as well.
   always @(negedge rst_n) core_resets++;
+  always @(negedge fe_rst_n) fe_resets++;
+
+  // R6: both handshake outputs fall with rst_n itself. They are read a
+  // moment after the fall, once the block's asynchronous reset has settled.
+  localparam real RESET_SETTLE = 0.02;
+
+  always @(negedge rst_n) begin : reset_outputs
+    #(RESET_SETTLE);
+    if (rst_n === 1'b0 && !power_up) begin
+      if (s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b during core reset, %.2f ns after rst_n fell",
+                       s_axis_tready, RESET_SETTLE));
+      end
+      if (m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid is %b during core reset, %.2f ns after rst_n fell",
+                       m_axis_tvalid, RESET_SETTLE));
+      end
+    end
+  end
 
   // ==========================================================================
   // Response monitor and port rules
@@ -175,6 +197,9 @@ interface acq_bench_if;
   int          sink_budget      = -1;
   int          cut_responses    = 0;
   bit          request_open     = 1'b0;
+  int          resets_at_edge   = 0;
+  bit          pulse_seen       = 1'b0;
+  int          fe_resets_seen   = 0;
 
   function automatic int response_length(logic [7:0] opcode);
     case (opcode)
@@ -184,8 +209,17 @@ interface acq_bench_if;
     endcase
   endfunction
 
+  // A pulse that fell and rose since the last edge makes this edge the
+  // first one after rst_n rose, so the reset window opens from the pulse.
   always @(posedge clk) begin : response_monitor
-    if (rst_n === 1'b1) begin
+    pulse_seen = (core_resets != resets_at_edge) && rst_n === 1'b1;
+    resets_at_edge = core_resets;
+    if (pulse_seen) begin
+      edges_out_reset = 1;
+      edges_in_reset = 0;
+      first_take = 0;
+      ready_seen = 1'b0;
+    end else if (rst_n === 1'b1) begin
       edges_out_reset++;
       edges_in_reset = 0;
     end else begin
@@ -195,9 +229,9 @@ interface acq_bench_if;
       ready_seen = 1'b0;
     end
 
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || pulse_seen) begin
       // R6: both handshake outputs are low from the first edge of a reset
-      if (!power_up || edges_in_reset > 6) begin
+      if (rst_n !== 1'b1 && (!power_up || edges_in_reset > 6)) begin
         if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b during core reset", s_axis_tready));
         if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b during core reset", m_axis_tvalid));
       end
@@ -212,7 +246,9 @@ interface acq_bench_if;
       prev_waiting = 1'b0;
       ready_low_run = 0;
       request_open = 1'b0;
-    end else begin
+    end
+
+    if (rst_n === 1'b1) begin
       // R6: control outputs known from the end of reset on
       if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast})) begin
         fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b",
@@ -265,6 +301,15 @@ interface acq_bench_if;
         building.length++;
         if (building.length == 1 && response_length(m_axis_tdata[63:56]) == 0) begin
           fail($sformatf("response with unknown opcode %h", m_axis_tdata[63:56]));
+        end
+        // A capture error needs a front-end reset since the previous RESULT.
+        // A reset still asserted at a RESULT counts for the next one too.
+        if (building.length == 1 && m_axis_tdata[63:56] == OP_RESULT) begin
+          if (m_axis_tdata[2] === 1'b1 && fe_resets == fe_resets_seen) begin
+            fail($sformatf("RESULT %h reports a capture error with no fe_rst_n fall since the previous RESULT",
+                           m_axis_tdata));
+          end
+          fe_resets_seen = (fe_rst_n === 1'b1) ? fe_resets : fe_resets - 1;
         end
         if (m_axis_tlast === 1'b1) begin
           building.end_cycle = cycle;

@@ -1503,12 +1503,201 @@ module tb_siskin_acq;
       expect_quiet(100, "after the cut RESULT");
     endtask
 
+    // ========================================================================
+    // Core reset pulses shorter than a clk period
+    // ========================================================================
+    // A pulse starts PULSE_LEAD after a falling clk edge. At the 943 ps clock
+    // a 0.40 ns pulse ends just before the next rising edge and a 0.42 ns
+    // pulse just after it, so every pulse is checked against its intent.
+    localparam real PULSE_LEAD  = 0.06;
+    localparam real PULSE_SHORT = 0.30;
+
+    task automatic short_core_pulse(real width, bit across, string what);
+      longint fall_cycle;
+      to_falling_edge();
+      #(PULSE_LEAD);
+      fall_cycle = bus.cycle;
+      drive_rst_n(1'b0);
+      #(width);
+      drive_rst_n(1'b1);
+      if ((bus.cycle != fall_cycle) != across) begin
+        bus.fail($sformatf("%s: the pulse %s a rising clk edge", what, across ? "misses" : "contains"));
+      end
+    endtask
+
+    // R6: the reset window also follows a pulse between two edges
+    task automatic review_idle_pulse();
+      logic [7:0] tag;
+      response_t  r;
+      string      what;
+      bus.section("core reset pulse between two clk edges while idle, STATUS after it");
+      for (int lead = 1; lead <= 3; lead++) begin
+        what = $sformatf("STATUS offered at falling edge %0d after a pulse between edges", lead);
+        short_core_pulse(PULSE_SHORT, 1'b0, what);
+        forget_state();
+        repeat (lead) @(negedge bus.clk);
+        tag = new_tag();
+        send_one(header(OP_STATUS, tag, 48'd0));
+        if (bus.first_take < 4 || bus.first_take > 6) begin
+          bus.fail($sformatf("%s: taken in cycle %0d after rst_n rose", what, bus.first_take));
+        end
+        next_response(r, 64, what);
+        if (r.length != 0 && (r.beat[0][63:56] != OP_STATE || r.beat[0][55:48] != tag ||
+                              state_from_word(r.beat[0]) !== STATE_RESET)) begin
+          bus.fail($sformatf("%s: STATUS %h, expected the reset state", what, r.beat[0]));
+        end
+      end
+    endtask
+
+    // The sequencer has parsed the START when the pulse comes, and the
+    // capture unit must not arm a capture that no acquisition owns. The
+    // block must come back quiet and in its reset state, and a capture
+    // after CODE_LOAD and CONFIG must match the model.
+    task automatic review_start_pulse(test_case c, int later, real width, bit across, bit bytes);
+      string what;
+      string offered;
+      offered = "no bytes";
+      if (bytes) offered = "bytes arriving";
+      what = $sformatf("%.2f ns pulse in cycle t_s + %0d, %s", width, later + 1, offered);
+      bus.section($sformatf("%.2f ns core reset pulse in cycle t_s + %0d after a START, %s", width, later + 1,
+                            offered));
+      prepare_case(c);
+      bus.fe_mode = bytes ? FE_JUNK : FE_IDLE;
+      send_one(header(OP_START, new_tag(), 48'd0));
+      repeat (later) @(negedge bus.clk);
+      short_core_pulse(width, across, what);
+      forget_state();
+      expect_quiet(200, {what, ", after the pulse"});
+      check_status({what, ", after the pulse"}, PHASE_IDLE);
+      prepare_case(c);
+      start_checked(c);
+      finish_checked(c, {what, ", next capture"});
+    endtask
+
+    // pulse in one phase of a reuse acquisition, at a cycle after FILTER starts
+    task automatic review_phase_pulse(test_case c, int phase, longint offset, string name);
+      string what;
+      what = $sformatf("pulse between two edges in %s", name);
+      bus.section(what);
+      start_acquisition(c, 1'b1, 0, FE_IDLE);
+      while (bus.cycle < acquisition_start + T_ARM + offset) @(negedge bus.clk);
+      check_status({what, ", STATUS before it"}, phase);
+      short_core_pulse(PULSE_SHORT, 1'b0, what);
+      forget_state();
+      expect_quiet(200, {what, ", after the pulse"});
+      check_status({what, ", after the pulse"}, PHASE_IDLE);
+    endtask
+
+    // The START waits in FLUSH until the arm level of the capture aborted
+    // just before has made its round trip, which at the real front-end rate
+    // takes tens of cycles, so the pulse must come within that bound.
+    task automatic review_flush_pulse(test_case c);
+      longint aborted;
+      int     flush_floor;
+      string  what;
+      what = "pulse between two edges while a START waits in FLUSH";
+      bus.section(what);
+      set_fe_period(FE_PERIOD);
+      keep_bytes = 1'b1;
+      start_acquisition(c, 1'b0, ARM_EDGES, FE_JUNK);
+      keep_bytes = 1'b0;
+      wait (bus.fe_mode == FE_STREAM && bus.fe_index >= 2);
+      abort_acquisition({what, ", ABORT before it"});
+      aborted = last_end_cycle;
+      flush_floor = 2 + int'($floor(2.0 * FE_PERIOD / bus.clk_period));
+      send_one(header(OP_START, new_tag(), 48'd0));
+      check_status({what, ", STATUS before it"}, PHASE_CAPTURE);
+      short_core_pulse(PULSE_SHORT, 1'b0, what);
+      if (bus.cycle - aborted > flush_floor) begin
+        bus.fail($sformatf("%s: pulse %0d cycles after the ABORT, when the flush may have ended", what,
+                           bus.cycle - aborted));
+      end
+      bus.fe_mode = FE_IDLE;
+      forget_state();
+      expect_quiet(200, {what, ", after the pulse"});
+      check_status({what, ", after the pulse"}, PHASE_IDLE);
+      set_fe_period(1.5);
+    endtask
+
+    // pulse while the capture takes bytes
+    task automatic review_capture_pulse(test_case c);
+      string what;
+      what = "pulse between two edges in mid-capture";
+      bus.section(what);
+      start_acquisition(c, 1'b0, ARM_EDGES, FE_IDLE);
+      wait (bus.fe_mode == FE_STREAM && bus.fe_index >= 300);
+      check_status({what, ", STATUS before it"}, PHASE_CAPTURE);
+      short_core_pulse(PULSE_SHORT, 1'b0, what);
+      bus.fe_mode = FE_IDLE;
+      forget_state();
+      expect_quiet(200, {what, ", after the pulse"});
+      check_status({what, ", after the pulse"}, PHASE_IDLE);
+    endtask
+
+    // pulse while an aborted RESULT waits after two of its beats
+    task automatic review_result_pulse(test_case c);
+      logic [7:0] tag;
+      int         cut_before;
+      string      what;
+      what = "pulse between two edges after two beats of a RESULT";
+      bus.section(what);
+      start_acquisition(c, 1'b1, 0, FE_IDLE);
+      repeat (20) @(negedge bus.clk);
+      bus.sink_budget = 0;
+      tag = new_tag();
+      send_one(header(OP_ABORT, tag, 48'd0));
+      while (bus.seen_m_tvalid !== 1'b1) @(negedge bus.clk);
+      bus.sink_budget = 2;
+      while (bus.sink_budget > 0) @(negedge bus.clk);
+      repeat (3) @(negedge bus.clk);
+      if (bus.building.length != 2 || bus.m_axis_tvalid !== 1'b1 || bus.m_axis_tlast !== 1'b0) begin
+        bus.fail($sformatf("%s: RESULT not held after two beats", what));
+      end
+      cut_before = bus.cut_responses;
+      short_core_pulse(PULSE_SHORT, 1'b0, what);
+      bus.sink_budget = -1;
+      forget_state();
+      expect_quiet(200, {what, ", after the pulse"});
+      if (bus.cut_responses != cut_before + 1) begin
+        bus.fail($sformatf("%s: %0d responses cut, expected 1", what, bus.cut_responses - cut_before));
+      end
+      check_status({what, ", after the pulse"}, PHASE_IDLE);
+    endtask
+
+    // Twelve START cases, pulse widths in ns and placements below. After
+    // each of the first eight, a pulse goes into one phase of another
+    // acquisition, a reuse START on the snapshot just captured from FILTER
+    // on, and the next START case and its checked capture follow it.
+    task automatic review_short_pulses(test_case c);
+      real widths [6] = '{0.10, 0.40, 0.42, 0.80, PULSE_SHORT, PULSE_SHORT};
+      int  later  [6] = '{0, 0, 0, 0, 1, 2};
+      bit  across [6] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
+      review_idle_pulse();
+      set_fe_period(1.5);
+      for (int i = 0; i < 12; i++) begin
+        review_start_pulse(c, later[i / 2], widths[i / 2], across[i / 2], i % 2);
+        case (i)
+          0: review_flush_pulse(c);
+          1: review_capture_pulse(c);
+          2: review_phase_pulse(c, PHASE_FILTER, T_FILTER / 2, "FILTER");
+          3: review_phase_pulse(c, PHASE_REPLICA, T_FILTER + T_REPLICA / 2, "REPLICA");
+          4: review_phase_pulse(c, PHASE_FORWARD, T_FILTER + T_REPLICA + T_STAGE / 2, "FORWARD");
+          5: review_phase_pulse(c, PHASE_SEARCH, T_PREPARE + T_BIN / 2, "SEARCH");
+          6: review_phase_pulse(c, PHASE_CORRELATE, T_PREPARE + longint'(c.bin_count()) * T_BIN + T_LAST_READ / 2,
+                                "CORRELATE");
+          7: review_result_pulse(c);
+          default: ;
+        endcase
+      end
+      bus.fe_mode = FE_IDLE;
+    endtask
+
     task automatic test_review();
       test_case c;
       c = case_argument("case");
       if (c == null) return;
-      bus.cycle_limit = 12 * acquisition_timeout(c.bin_count(), 1'b0, ARM_EDGES) +
-                        8 * acquisition_timeout(c.bin_count(), 1'b1, 0) + 100000;
+      bus.cycle_limit = 24 * acquisition_timeout(c.bin_count(), 1'b0, ARM_EDGES) +
+                        14 * acquisition_timeout(c.bin_count(), 1'b1, 0) + 100000;
       power_up_reset();
       prepare_case(c);
       review_overflow(c);
@@ -1518,6 +1707,7 @@ module tb_siskin_acq;
       review_front_end_pulse(c);
       review_abort_race(c);
       review_stream_resets(c);
+      review_short_pulses(c);
       check_status("end of review test", PHASE_IDLE);
     endtask
 

@@ -1,0 +1,48 @@
+# ============================================================================
+# monitor_fault.mk : port monitor against a late s_axis_tready clear
+# ============================================================================
+
+# The fragment is read after early_abort.mk, whose fault pattern it uses.
+MONITOR_DIR         = build/monitor
+MONITOR_PATCH       = tests/monitor/tready_reset.patch
+MONITOR_SRC_DIR     = $(MONITOR_DIR)/src
+MONITOR_DESIGN      = $(MONITOR_SRC_DIR)/design.json
+MONITOR_LOG         = $(MONITOR_DIR)/bench/logs/test_review_case_single_bin.log
+MONITOR_LINE        = ^BENCH FAIL cycle [0-9]+: (s_axis_tready|m_axis_tvalid) is [^ ]+ during core reset
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# The frozen RTL with s_axis_tready cleared only through the sequencer's
+# reset copy, so that it stays high through a core reset pulse between two
+# clk edges.
+$(MONITOR_DIR)/src.stamp: FORCE
+	@$(STAMP) $@ design.json rtl tb scripts/eco_sources.py $(MONITOR_PATCH)
+
+$(MONITOR_DESIGN): $(MONITOR_DIR)/src.stamp
+	$(PYTHON) scripts/eco_sources.py --out $(MONITOR_SRC_DIR) --patch $(MONITOR_PATCH)
+
+# ----------------------------------------------------------------------------
+# Review run on the patched copy
+# ----------------------------------------------------------------------------
+# The run must fail, and its first fault line must be the port monitor's
+# own, ahead of any RESULT or response check.
+monitor-fault: $(MONITOR_DESIGN)
+	@status=0; \
+	rm -f $(MONITOR_LOG); \
+	$(PYTHON) scripts/run_bench.py --design $(MONITOR_DESIGN) --build $(MONITOR_DIR)/bench \
+	  --only test=review > $(MONITOR_DIR)/bench.log 2>&1 || status=$$?; \
+	cat $(MONITOR_DIR)/bench.log; \
+	if [ ! -f $(MONITOR_LOG) ]; then echo "FAIL: $(MONITOR_LOG) is missing"; exit 1; fi; \
+	first=$$(grep -E '$(BENCH_FAULT)' $(MONITOR_LOG) | head -n 1); \
+	echo "First fault line:"; \
+	echo "$$first"; \
+	if [ $$status -eq 0 ] || ! echo "$$first" | grep -qE '$(MONITOR_LINE)'; then \
+	  echo "FAIL: the port monitor must be the first to fail the review run on the patched RTL"; \
+	  exit 1; \
+	fi; \
+	echo "Port monitor lines:"; \
+	grep -E '$(MONITOR_LINE)' $(MONITOR_LOG) | head -n 10; \
+	echo "the port monitor fails the review run on the patched RTL first"
+
+.PHONY: monitor-fault
