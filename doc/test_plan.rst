@@ -406,7 +406,7 @@ REPLICA               T\ :sub:`F` + T\ :sub:`R` / 2 after FILTER begins
 FORWARD               T\ :sub:`F` + T\ :sub:`R` + T\ :sub:`S` / 2 after FILTER
                       begins
 SEARCH                preparation + T\ :sub:`B` / 2 after FILTER begins
-CORRELATE             518 cycles after CORRELATE begins
+CORRELATE             T\ :sub:`L` / 2 after CORRELATE begins
 RESULT leaving        an aborted RESULT held by ``m_axis_tready`` after two
                       of its five beats
 IDLE                  STATUS offered at the first, second or third falling

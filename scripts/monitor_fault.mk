@@ -9,6 +9,7 @@ MONITOR_SRC_DIR     = $(MONITOR_DIR)/src
 MONITOR_DESIGN      = $(MONITOR_SRC_DIR)/design.json
 MONITOR_LOG         = $(MONITOR_DIR)/bench/logs/test_review_case_single_bin.log
 MONITOR_LINE        = ^BENCH FAIL cycle [0-9]+: (s_axis_tready|m_axis_tvalid) is [^ ]+ during core reset
+MONITOR_PULSE       = -- core reset pulse between two clk edges while idle
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -43,6 +44,14 @@ monitor-fault: $(MONITOR_DESIGN)
 	fi; \
 	echo "Port monitor lines:"; \
 	grep -E '$(MONITOR_LINE)' $(MONITOR_LOG) | head -n 10; \
-	echo "the port monitor fails the review run on the patched RTL first"
+	pulse=$$(grep -m 1 -F -- '$(MONITOR_PULSE)' $(MONITOR_LOG) | sed -E 's/^cycle ([0-9]+):.*/\1/'); \
+	after=$$(grep -A 1 -F -- '$(MONITOR_PULSE)' $(MONITOR_LOG) | tail -n 1); \
+	echo "First pulse between two edges at cycle $$pulse, next line:"; \
+	echo "$$after"; \
+	if [ -z "$$pulse" ] || ! echo "$$after" | grep -qE '$(MONITOR_LINE)'; then \
+	  echo "FAIL: the port monitor must fail at the first pulse between two edges itself"; \
+	  exit 1; \
+	fi; \
+	echo "the port monitor fails the review run on the patched RTL first, and at the first pulse between edges"
 
 .PHONY: monitor-fault

@@ -1681,11 +1681,11 @@ module tb_siskin_acq;
         case (i)
           0: review_flush_pulse(c);
           1: review_capture_pulse(c);
-          2: review_phase_pulse(c, PHASE_FILTER, T_FILTER / 2, "FILTER");
-          3: review_phase_pulse(c, PHASE_REPLICA, T_FILTER + T_REPLICA / 2, "REPLICA");
-          4: review_phase_pulse(c, PHASE_FORWARD, T_FILTER + T_REPLICA + T_STAGE / 2, "FORWARD");
-          5: review_phase_pulse(c, PHASE_SEARCH, T_PREPARE + T_BIN / 2, "SEARCH");
-          6: review_phase_pulse(c, PHASE_CORRELATE, T_PREPARE + longint'(c.bin_count()) * T_BIN + T_LAST_READ / 2,
+          2: review_phase_pulse(c, PHASE_FILTER, T_F / 2, "FILTER");
+          3: review_phase_pulse(c, PHASE_REPLICA, T_F + T_R / 2, "REPLICA");
+          4: review_phase_pulse(c, PHASE_FORWARD, T_F + T_R + T_S / 2, "FORWARD");
+          5: review_phase_pulse(c, PHASE_SEARCH, T_PREPARE + T_B / 2, "SEARCH");
+          6: review_phase_pulse(c, PHASE_CORRELATE, T_PREPARE + longint'(c.bin_count()) * T_B + T_L / 2,
                                 "CORRELATE");
           7: review_result_pulse(c);
           default: ;
