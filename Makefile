@@ -253,6 +253,9 @@ ci:
 	$(MAKE) test-flow
 	CHECK_FIGURES_DEF=$(GLOBAL_DEF) $(MAKE) test-own-checks
 	$(MAKE) early-abort
+	$(MAKE) monitor-fault
+	$(MAKE) test-bench-params
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/handoff/test_compare_views.py
 
 # ============================================================================
 # Worst paths of the final layout
@@ -289,7 +292,7 @@ signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	  CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO2_DIR)/6_eco2.v DEF=$(ECO2_DIR)/6_eco2.def \
 	  CHECKS_DIR=build/checks/eco2 || status=1; \
-	$(MAKE) early-abort eco2-masks || status=1; \
+	$(MAKE) early-abort monitor-fault test-bench-params eco2-masks || status=1; \
 	exit $$status
 
 clean-flow:
