@@ -50,8 +50,13 @@ written. The last column names the test or run that covers it.
      - serious
      - Each side's FIFO reset synchronizer is cleared asynchronously by both
        raw resets and released on its own clock.
-     - bench run ``test=reset``: short core reset in mid-capture, then a full
-       capture checked against the model
+     - bench run ``test=review``: a core reset pulse between two ``clk``
+       edges after 300 bytes of a capture, and pulses after a START with
+       bytes arriving, each followed by a full capture checked against the
+       model (test plan, section 6.4). The 5 ns pulse of run ``test=reset``
+       meant for this case falls while the capture is still arming, because
+       its wait for the 300th byte reads the count of the capture before
+       (test plan, section 6.5).
    * - R4
      - Bytes that arrive after the 8,192nd byte stay in the FIFO and start
        the next snapshot.

@@ -24,6 +24,21 @@ The acquisition cases (snapshot, code, CONFIG header and expected RESULT) are
 generated from fixed seeds by the case generator, which takes the expected
 results from the reference model and checks each case against its intent.
 
+The bench is built for the block's two sizes, LANES and the correlator's
+samples per cycle S, given as the defines ``ACQ_LANES`` and
+``ACQ_CORR_SAMPLES`` (4 and 16 by default). Every phase length, time-out,
+expected result counter and bin limit follows from them by the formulas of
+*Siskin-ACQ interface*, section 4.1, and the bench stops at time 0 on a
+value that section does not allow. The expected RESULTs of the cases carry
+the model's counters, and the model reads LANES and the correlator's read
+step from the RTL package, so a build with other sizes needs its cases
+generated again. ``make test-bench-params`` elaborates the bench package
+for all nine allowed pairs and compares the derived values with a table
+worked out by hand, checks that LANES = 3 and S = 12 are refused, and runs
+the workload run of a two-lane bench against the released RTL, which must
+fail on its counters and port timing alone (9 faults). With one wrong
+table entry the target fails.
+
 2 Runs
 ======
 
@@ -481,3 +496,28 @@ Each START case costs about 50,800 cycles, almost all of it in its
 capture and one-bin search, and the pulses into phases add 81,000 cycles,
 most of them in reaching SEARCH and CORRELATE. Measured back to back on
 the quietest runs, the review run grew from 5.0 to 9.1 s.
+
+6.5 Known weaknesses of the bench
+---------------------------------
+
+The points below were found while the reset-pulse cases were written, and
+are left as they are, since changing them would change the logs of runs
+that release 1.2 judges.
+
+* In the reset run, the case "R3 short core reset in mid-capture" waits
+  for the 300th byte with ``bus.fe_index``, which still holds the count of
+  the capture before it. The wait therefore ends at once, and its 5 ns core
+  reset falls while the capture is still arming instead of while bytes are
+  taken. A short core reset while bytes are taken is covered by the review
+  run's pulse after 300 bytes (section 6.4), at 1.5 ns bytes and a 0.30 ns
+  pulse, not at the front end's own rate.
+* The phase pulses of section 6.4 are each checked by a quiet output and
+  STATUS in the reset state. The next acquisition checked against the model
+  after each is the capture of the following START case, whose own START
+  is cut by a pulse first, not an acquisition of its own.
+* The port monitor reads both handshake outputs 0.02 ns after ``rst_n``
+  falls. The netlists are simulated without delays, so this tests the
+  asynchronous clear, not its delay.
+* The derived timing of section 1 is run only against the released sizes.
+  Other pairs are judged by the table of ``make test-bench-params`` and by
+  the two-lane bench failing on the released RTL.
