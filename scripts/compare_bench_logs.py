@@ -8,7 +8,8 @@ Every log of the first folder must have a partner of the same name in the
 second, with the same lines. The simulator's own closing lines (run time,
 speed, the source path of $finish) are left out. A log named with --grows
 may instead keep all lines of the first up to its verdict and add lines
-before its own verdict. The folders are searched recursively for *.log, so
+before its own verdict; after the verdict, the sign-off command's counts of
+clock edges and reset times may differ in it. The folders are searched recursively for *.log, so
 a sign-off's bench and gatesim folders can be given as they are.
 """
 
@@ -19,6 +20,10 @@ from pathlib import Path
 
 SIMULATOR_LINE = re.compile(r"^- (Verilator: |S i m u l a t i o n|.*: Verilog \$finish)")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
+
+# The sign-off command's own lines after the verdict count the run's clock
+# edges and reset times, which a grown run changes.
+SIGNOFF_COUNT = re.compile(r"^SIGNOFF (clock|reset) ")
 
 
 def bench_lines(path):
@@ -43,6 +48,8 @@ def compare(old, new, grows):
         return "differs", "no BENCH verdict line"
     if new_body[:len(old_body)] != old_body:
         return "differs", first_difference(old_body, new_body)
+    old_tail = [line for line in old_tail if not SIGNOFF_COUNT.match(line)]
+    new_tail = [line for line in new_tail if not SIGNOFF_COUNT.match(line)]
     if old_tail != new_tail:
         return "differs", "the lines from the verdict on differ"
     return "grows", f"{len(new_body) - len(old_body)} lines added"
