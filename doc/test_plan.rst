@@ -95,21 +95,24 @@ figures before and after the tests of section 4. Coverage was not measured
 before them, and the bench time is the simulator's run time summed over the
 runs.
 
-=========================================  ==========  ==========  ==========  ==========
-Figure                                     Bar         Before      After       Run r10
-=========================================  ==========  ==========  ==========  ==========
-mutants caught, drawn over all modules     26 of 30    27          28          28
-mutants caught, control logic              14 of 20    18          19          20
-line coverage                              90%         n/a         99.4%       99.4%
-branch coverage                            90%         n/a         98.9%       98.9%
-bench time, all runs                       40 s        25.8 s      28.4 s      29.4 s
-=========================================  ==========  ==========  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========  ==========
+Figure                                     Bar         Before      After       Run r10     Run r18
+=========================================  ==========  ==========  ==========  ==========  ==========
+mutants caught, drawn over all modules     26 of 30    27          28          28          28
+mutants caught, control logic              14 of 20    18          19          20          20
+line coverage                              90%         n/a         99.4%       99.4%       99.4%
+branch coverage                            90%         n/a         98.9%       98.9%       98.9%
+bench time, all runs                       40 s        25.8 s      28.4 s      29.4 s      35.7 s
+=========================================  ==========  ==========  ==========  ==========  ==========
 
 The last column is the whole sign-off of the frozen build, after the RTL
 change of run r08. In its control draw the sign-off command proved mutant
 101 equivalent, as section 5.3 argues, and drew another in its place, and
 all 20 were caught.
-Mutants 9 and 17 survived as before.
+Mutants 9 and 17 survived as before. The column of run r18 judges the bench
+of release 1.2 (section 6.4) on the frozen RTL with ``--only`` for the
+bench's checks, on a shared machine; the ECO build, with the same RTL and
+bench, gave the same counts.
 
 4 Survivors and added tests
 ===========================
@@ -302,28 +305,40 @@ those of the frozen bench apart from the simulator's timing lines.
 -----------------------------------
 
 The table below gives the function checks of the sign-off command on the
-mended RTL and its twelve runs, from the whole sign-off of run r15, and the
-bench time of ``make eco2-bench`` in the same checkout.
+mended RTL and its twelve runs. Run r15 is the whole sign-off of release
+1.1, with the bench time of ``make eco2-bench`` in the same checkout. Run
+r18 judged the bench of release 1.2, with the reset-pulse cases of section
+6.4, with ``--only`` for the bench's checks, while other runs shared the
+machine, and its bench time is the sign-off command's sum of the runs'
+simulation times.
 
-=========================================  ==========  ==============
-Figure                                     Bar         Mended RTL
-=========================================  ==========  ==============
-mutants caught, drawn over all modules     26 of 30    28
-mutants caught, control logic              14 of 20    18
-line coverage                              90%         99.4%
-branch coverage                            90%         98.9%
-bench time, all runs                       40 s        35.1 s
-=========================================  ==========  ==============
+=========================================  ==========  ==============  ==============
+Figure                                     Bar         Run r15         Run r18
+=========================================  ==========  ==============  ==============
+mutants caught, drawn over all modules     26 of 30    28              28
+mutants caught, control logic              14 of 20    18              19
+line coverage                              90%         99.4%           99.4%
+branch coverage                            90%         98.9%           98.9%
+bench time, all runs                       40 s        35.1 s          39.0 s
+=========================================  ==========  ==============  ==============
 
-Mutants 9 and 17 survive as in the frozen RTL. Mutant 99, the capture unit's
-reset copy stuck at 1, survived on the mended RTL in run r15. The only
-capture state that then outlives a core reset is the overflow flag, which
-the review run used to catch. The mended RTL clears that flag on every START
-without reuse, and a START with reuse is refused after a core reset, since
-the reset drops the snapshot. The other registers under that reset copy are
-also cleared by the FIFO's read-side reset or loaded again before the first
-request can be parsed. The sign-off command's own analysis did not decide
-the mutant within its time.
+Mutant 99, the capture unit's reset copy stuck at 1, survived on the
+mended RTL in run r15 and is caught by the review run in run r18. The one
+control survivor of run r18 is mutant 101, which the sign-off command
+proved equivalent on the frozen RTL and left undecided here (section 5.3).
+Mutants 9 and 17 survive as in the frozen RTL. On a quiet machine the
+twelve runs took 27.9 s together (``python3 scripts/run_bench.py`` with the
+mended RTL's design description, run r18, section 3). The sign-off command
+sets no bar on this time, but gate-level runs and mutants repeat it.
+
+Before run r18 the argument below stood for mutant 99. The only capture
+state that outlives a core reset under the mutant is the overflow flag,
+which the review run used to catch. The mended RTL clears that flag on
+every START without reuse, and a START with reuse is refused after a core
+reset, since the reset drops the snapshot. The other registers under that
+reset copy are also cleared by the FIFO's read-side reset or loaded again
+before the first request can be parsed. The sign-off command's own
+analysis did not decide the mutant within its time.
 
 A probe on a copy of the mended RTL found one case that this argument
 misses. A core reset pulse that falls and rises between

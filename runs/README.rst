@@ -184,6 +184,16 @@ and fill.
      - n/a
      - n/a
      - `r17 <r17_eco2_equivalence.rst>`_
+   * - r18
+     - bench of release 1.2 on RTL and every netlist of the three builds,
+       record of the bench checks, model comparison
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r18 <r18_bench_release12.rst>`_
 
 2 Pictures
 ==========
