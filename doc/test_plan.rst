@@ -360,7 +360,8 @@ On the mended RTL the same case returns its RESULT after 170,101 cycles and
 passes. Pulses of 0.10 and 0.40 ns kill the mutant. Pulses that contain the
 next edge (0.42 and 0.80 ns), and pulses one or two cycles later, do not.
 The review run now holds these cases (section 6.4). The sign-off of the
-functional ECO build and release 1.1 were run on the bench before them.
+functional ECO build and release 1.1 were run on the bench before them, and
+release 1.2 (run r19) judged all three builds with them.
 
 The same probe showed a weakness of the bench. Its port monitor sampled
 ``rst_n`` only at rising edges of ``clk``, so it missed a pulse between two

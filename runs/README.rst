@@ -194,6 +194,15 @@ and fill.
      - n/a
      - n/a
      - `r18 <r18_bench_release12.rst>`_
+   * - r19
+     - release 1.2: all three builds, SIGNOFF PASS with the release bars
+     - +30.3
+     - 0
+     - +11.9
+     - not run
+     - 0
+     - 16,103
+     - `r19 <r19_release.rst>`_
 
 2 Pictures
 ==========

@@ -9,19 +9,19 @@ correlators, and returns the result over 64-bit AXI4-Stream. The block
 
 ![Routed layout of run r10](runs/siskin_acq_routed.png)
 
-**Release 1.1.** All three builds are signed off. `make signoff
-SIGNOFF_FLAGS=--release`, from a clean checkout of commit 8989698 with the
-locked limits beside it, an empty build folder and an empty `HOME`, rebuilt
-the frozen layout from RTL to GDS, the kit release 1.1 ECO on it and the
-functional ECO on that, and gave SIGNOFF PASS at `siskin_acq`,
-`siskin_acq_eco` and `siskin_acq_eco2` with the release bars. Every own
-check passed (run r16, 15 minutes to build and 212 to judge).
+**Release 1.2.** All three builds are signed off with the bench of release
+1.2. `make signoff SIGNOFF_FLAGS=--release`, from a clean checkout of commit
+2279d1e with the locked limits beside it, an empty build folder and an
+empty `HOME`, rebuilt the frozen layout from RTL to GDS, the kit release 1.1
+ECO on it and the functional ECO on that, and gave SIGNOFF PASS at
+`siskin_acq`, `siskin_acq_eco` and `siskin_acq_eco2` with the release bars.
+Every own check passed (run r19, 16 minutes to build and 239 to judge).
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/README.rst` lists the runs).
-All three columns come from run r16, the release run of release 1.1, unless
-a cell names another run. The frozen build is timed with kit release 1.0,
+All three columns come from run r19, the release run of release 1.2, unless
+a cell names another run; every layout figure equals that of run r16. The frozen build is timed with kit release 1.0,
 the two ECO builds with kit release 1.1 (raised wire capacitance, banned
 cells). The functional ECO build mends the early-ABORT overflow flag by
 spare gates rewired in metal.
@@ -46,7 +46,8 @@ spare gates rewired in metal.
 | Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same | 12 of 12 on RTL, 24 of 24 on the netlists |
 | Early ABORT after a capture with overflow: flags 0x02 | interface, section 3.2 | 71 misses (`make early-abort`) | the same RTL | passes |
 | Line and branch coverage | at least 90% | 99.4% and 98.9% | the same | 99.4% and 98.9% |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same | 28 of 30 and 18 of 20 |
+| Core reset pulses between two clock edges, after START and in every phase | interface, section 6 | pass on RTL and on both netlists | pass | pass |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same | 28 of 30 and 19 of 20 (mutant 99 caught) |
 | Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) | 82.7 mW, 58.2 mW (estimate) |
 | Banned cells of kit release 1.1 | none in the ECO builds | 0 | 0 | 0 |
 | Cells added, removed and moved by the ECO | at most 4,500 (4%); 0 for the functional ECO | | 6 added, 0 removed, 0 moved (1 swapped in place) | 0, 0 and 0 (15 spare gates rewired, 28 nets rerouted) |
@@ -58,6 +59,60 @@ their power and the IR drop are estimates. The functional ECO build's
 sign-off proves its netlist against the mended RTL's synthesized netlist;
 the frozen and the ECO build keep the frozen function, early-ABORT flag
 included.
+
+## Release 1.2
+
+Release 1.2 is commit 2279d1e. Its figures come from run r19
+(`runs/r19_release.rst`): in a clean checkout of that commit, whose
+`build/` was a fresh link to an empty folder and whose parent held the
+locked limits, with an empty `HOME`, one `make signoff
+SIGNOFF_FLAGS=--release` built the three layouts from RTL and judged them.
+The three sign-offs ended with these lines:
+
+    SIGNOFF PASS siskin_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS siskin_acq_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS siskin_acq_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The release compares each build's main figures with `runs/signoff.csv`,
+whose bench rows run r18 renewed with the bench of this release (`--record`
+with `--only` for the bench's checks, which wrote the same values), and
+every figure lay on its row.
+The lock check passed in all three. The own checks passed on each build:
+scan shift, layout figures and banned cells on all three, four-state on
+the frozen RTL and netlist, the early-ABORT run, the monitor fault, the
+bench's derived timing and the functional ECO's mask check. Every layout
+figure equals that of release 1.1 (run r16). The commits after 2279d1e
+change the documents, the run records, the log comparison script and the
+monitor fault target, which gained a second faulty copy, and no input of
+the builds or the sign-offs.
+
+What changed since release 1.1, all in the bench and its checks; the RTL,
+the three layouts and their limits are unchanged:
+
+- The review run ends with core reset pulses between two `clk` edges: 12
+  after a START (between its edge and the next, across the next, one and
+  two cycles later, with bytes arriving and without), each followed by a
+  capture checked against the model, and one in every phase of an
+  acquisition (test plan, section 6.4). Every build passes them on its RTL
+  and on both its netlists (run r18, section 5). Mutant 99 is caught on the
+  mended RTL, so the functional ECO build's control mutants are 19 of 20.
+- The port monitor takes every fall of `rst_n` and `fe_rst_n` as an event,
+  checks both handshake outputs low right after the fall, and opens the
+  reset window from a pulse between edges. `make monitor-fault` shows it
+  failing first on two faulty RTL copies. The false report of release
+  1.1's monitor after such a pulse is gone.
+- The bench takes the lane count and the correlator's samples per cycle as
+  `ACQ_LANES` and `ACQ_CORR_SAMPLES` (4 and 16), and every phase length,
+  time-out, result counter and limit follows from them by the formulas of
+  the interface, section 4.1, which now gives them in both. `make
+  test-bench-params` checks all nine allowed pairs. The logs of every run
+  are the same as before apart from the review run's new lines, on the RTL
+  and on every netlist of the three builds (run r18, section 5).
+- The early-ABORT test is part of the bench; `make eco2-sources` adds its
+  run entry for the functional ECO build only.
+- `make handoff-compare` compares the two ECO builds' Liberty models value
+  by value and fails past 5 ps or 2 fF (run r18, section 4; integration
+  notes, section 11).
 
 ## Release 1.1
 
@@ -167,10 +222,11 @@ Closed in this checkout: the specification (`doc/plan.rst`,
 `doc/interface.rst`), the review table with the review of the ECO plan
 (`doc/design_review.rst`), the test plan (`doc/test_plan.rst`), the
 bit-exact model, the RTL, the self-checking bench with eleven runs and the
-functional ECO's twelfth, constraints for modes func and shift, the flow
+functional ECO's twelfth, sized by the lane count and the correlator's
+samples per cycle, constraints for modes func and shift, the flow
 from RTL to a filled, routed GDS, kit release 1.1 built by script, the ECO
 stage, the functional ECO stage, the whole sign-off of all three builds
-with the release bars from one clean checkout (r16), the hand-off views of
+with the release bars from one clean checkout (r19), the hand-off views of
 the three builds and the integration notes (`doc/integration.rst`). The
 signoff pending list is empty.
 
@@ -195,6 +251,12 @@ Work of the last passes, each in a run record:
   equal to the mended RTL in two minutes (r17). It had ended without a
   proof in r14 and r15, because one register kept by the ECO carries
   another name in the mended synthesis's tables than in the netlist.
+- The bench of release 1.2 puts core reset pulses between two clock edges
+  into the review run, which catches mutant 99 on the mended RTL, its port
+  monitor sees such pulses, and it derives its timing from the lane count
+  and the correlator's samples per cycle. Every build passes it on its RTL
+  and netlists, and every other log is unchanged (r18); release 1.2 judged
+  the three builds with it (r19).
 
 Open:
 
@@ -204,11 +266,16 @@ Open:
   6), flags 0x0A where the interface gives 0x02. The run `test=early_abort`
   fails on their RTL with 71 flag misses (`make early-abort`). A host on
   either build should ignore bit 3 of an aborted RESULT.
-- Mutant 99 survives on the mended RTL. A probe on a copy found a case that
-  kills it, a core reset pulse between the START's edge and the next one,
-  and showed that the bench's port monitor misses such a pulse (test plan,
-  section 6.3). Neither is in the bench yet, since the functional ECO
-  build's sign-off and release 1.1 would have to run again.
+- Weaknesses of the bench found while the reset pulses were added (test
+  plan, section 6.5): the reset run's short core reset meant for
+  mid-capture falls while the capture still arms, the phase pulses are
+  followed by a checked acquisition only through the next START case, and
+  the derived timing runs only at the released sizes. On a loaded machine
+  the runs took 35.7 to 39.0 s together (r18), close to the 40 s that the
+  sign-off command advises.
+- Mutant 101 stays undecided in the functional ECO build's control draw;
+  the sign-off command proves it equivalent in the other two builds, and
+  the test plan (section 5.3) gives the argument.
 - A trial that hangs each memory's clock buffer one level higher cut hold
   buffers to 4,091 and raised setup slack at SS to +90.5 ps, but its clocks
   check did not finish, so it is not in the frozen build (r09, section 5).
@@ -224,14 +291,17 @@ Open:
 
 The sign-off command does not trace scan chains, look for unknown values
 after reset, hold the layout to its floorplan targets, count the cells that
-kit release 1.1 bans, run the early-ABORT run on the frozen RTL, or compare
-the functional ECO's cells and wires with its start. Short scripts of the
-project do that (`make own-checks`, also run by `make signoff`, which runs
-the scan shift, the layout figures and the banned cells on both ECO builds
-too, then `make early-abort eco2-masks`); each is seen to fail on bad
-inputs in `tests/own_checks` or, for the early-ABORT run, on the frozen RTL.
+kit release 1.1 bans, run the early-ABORT run on the frozen RTL, show the
+bench's port monitor failing on faulty RTL, check the bench's derived
+timing, or compare the functional ECO's cells and wires with its start.
+Short scripts of the project do that (`make own-checks`, also run by `make
+signoff`, which runs the scan shift, the layout figures and the banned
+cells on both ECO builds too, then `make early-abort monitor-fault
+test-bench-params eco2-masks`); each is seen to fail on bad inputs in
+`tests/own_checks`, on the frozen RTL for the early-ABORT run, and on a
+wrong table entry for the derived timing.
 
-| Check | Target | Result in run r16 |
+| Check | Target | Result in run r19 |
 |---|---|---|
 | `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk), each build |
 | `four-state` | no control output unknown after reset, RTL (review R6) | pass (frozen RTL) |
@@ -240,6 +310,8 @@ inputs in `tests/own_checks` or, for the early-ABORT run, on the frozen RTL.
 | `banned-cells` | no cell that kit release 1.1 bans | 0 in each build |
 | `early-abort` | the early-ABORT run fails on the frozen RTL on flag misses alone and passes on the mended RTL | frozen RTL fails with 71 flag misses and no other line; mended RTL passes |
 | `eco2-masks` | no cell added, removed, moved or resized, no net rewired outside the changed set | pass: 0 added, removed, moved or resized, 28 nets rewired, 0 outside the changed set |
+| `monitor-fault` | the port monitor is the first to fail on a copy whose `s_axis_tready` ignores `rst_n`, right at a pulse between two edges, and on a copy whose ABORT sets the capture error flag | the monitor's line is the review run's first fault, right after the first pulse between edges (cycle 879,285); the capture-flag copy, added after the release commit, passes in CI |
+| `test-bench-params` | the bench's derived timing equals a hand-made table for all nine allowed pairs of `ACQ_LANES` and `ACQ_CORR_SAMPLES`, other values are refused, and a two-lane bench fails on the released RTL | 9 of 9 pairs equal the table, LANES = 3 and S = 12 refused, the two-lane bench fails on 9 counter and timing lines alone |
 
 `make handoff` checks its own views (pins on their edges, M9 straps, every
 port with arcs, clock latency rising from FF to SS), and `make
@@ -256,9 +328,11 @@ endpoint, a constraint that matches nothing, an illegal macro or an open
 supply), an equivalence proof of that netlist against the RTL, the early
 sign-off on the placed design, the floorplan and scan check, and the tests of
 the flow's checks and of the own checks, and the early-ABORT run on the
-frozen and the mended RTL. `.ci/run` installs what it needs and calls it.
-On a clean checkout of commit 6f8c05a, with an empty `HOME` and beside the
-release run r16, it took 20 minutes and passed (4 passed, 0 failed).
+frozen and the mended RTL, the port monitor's fault, the bench's derived
+timing and the tests of the model comparison. `.ci/run` installs what it
+needs and calls it. On a clean checkout of commit 56ceeb7, with an empty
+`HOME` and beside the release run r19, it took 26 minutes and passed (4
+passed, 0 failed).
 
 ## Main targets
 
@@ -284,6 +358,8 @@ release run r16, it took 20 minutes and passed (4 passed, 0 failed).
 | `make handoff-compare` | the Liberty models of the ECO and the functional ECO build compared value by value, report in `build/handoff/compare` |
 | `make picture-units` | the placement with each unit in its own colour |
 | `make test-bench-params` | the bench's derived timing for every allowed `ACQ_LANES` and `ACQ_CORR_SAMPLES`, a refused value, and the released RTL failing a two-lane bench |
+| `make monitor-fault` | the port monitor failing first on two faulty RTL copies |
+| `python3 scripts/compare_bench_logs.py OLD NEW --grows test=review` | the bench logs of two runs compared line by line |
 | `python3 scripts/run_bench.py` | the bench alone |
 
 ## Required tools
