@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the copies, under the project's root")
     parser.add_argument("--patch", action="append", default=[], help="patch to apply, with paths a/rtl/..., a/tb/...")
     parser.add_argument("--add-run", action="append", default=[], help="plusargs of a bench run to add")
+    parser.add_argument("--bench-define", action="append", default=[], help="NAME=VALUE for the bench")
     args = parser.parse_args()
 
     out = Path(os.path.abspath(args.out))
@@ -60,9 +61,14 @@ def main():
         if run in bench["plusargs"]:
             fail(f"run '{run}' is already in the bench")
         bench["plusargs"].append(run)
+    for define in args.bench_define:
+        name, equals, value = define.partition("=")
+        if not name or not equals:
+            fail(f"bench define '{define}' is not NAME=VALUE")
+        bench.setdefault("defines", {})[name] = value
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_sources: {len(design['files'])} design and {len(bench['files'])} bench files in {prefix}, "
-          f"{len(args.patch)} patches, {len(bench['plusargs'])} runs")
+          f"{len(args.patch)} patches, {len(bench['plusargs'])} runs, {len(bench.get('defines', {}))} bench defines")
 
 
 if __name__ == "__main__":
