@@ -105,8 +105,9 @@ export SETUP_TARGET_PS       = -47
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# LVT buffers, the flops' own flavor. Skew stays under the 30 ps that the
-# specification allows between port registers and their mean arrival.
+# LVT buffers, the flops' own flavor. The 30 ps skew target is the flow's
+# own, well inside the 47 ps that mode func allows between port registers
+# and their mean arrival.
 export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW_PS       = 30
