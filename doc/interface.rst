@@ -79,6 +79,12 @@ A byte offered on or before the first rising edge of ``fe_clk`` after that
 transfer never enters the snapshot. This rule and the deadline of the eighth
 edge also hold for a START that follows an ABORT or a front-end reset at once.
 
+``fe_clk`` may stop between bytes. A capture and its arming wait for it, and
+ABORT and ``fe_rst_n`` act while it is stopped. Capture loses no byte while the
+``fe_clk`` period is at least the ``clk`` period. At the rated clocks the
+ratio is 16.2, and the front end never finds more than two of the FIFO's
+eight bytes in use.
+
 3 Packets
 =========
 
@@ -137,8 +143,9 @@ Code    Name        Beats   Sent for
 ======  ==========  ======  ======================================
 
 ACK and ERROR carry the request's opcode in bits 47:40. ERROR carries the
-error kind in bits 7:0, from the table below. A refused request changes
-nothing in the block.
+error kind in bits 7:0, from the table below. Bits not listed in any
+response are 0. A refused request changes nothing in the block, except that
+a CODE_LOAD refused LENGTH leaves its slot invalid.
 
 =====  ==============  =====================================================
 Kind   Name            Cause
@@ -157,7 +164,8 @@ packet has more than one fault, the lowest kind number in the table is
 returned, with one exception: a CODE_LOAD whose slot is busy is refused as
 BUSY whatever its length.
 
-The STATUS response has the fields below.
+The STATUS response has the fields below. STATUS reports the state of the
+cycle before its header is offered.
 
 =======  ====================================================
 Bits     Field
@@ -197,9 +205,11 @@ Beat   Bits      Field
 4      39:0      refined correlator power
 =====  ========  =====================================================
 
-Bits not listed are 0. The cycle counters count the phases that ran
-(section 4). After ABORT or a capture error only beat 0 is meaningful, and
-beats 1 to 4 are 0.
+The cycle counters count the phases that ran (section 4). After ABORT or a
+capture error only beat 0 is meaningful, and beats 1 to 4 are 0. Detected is
+0 in a RESULT with aborted or capture error set. In an aborted RESULT, bit 4
+covers the bins searched up to the ABORT, the one in progress included. Bit
+3 reports a core clock too slow for the byte rate (section 2).
 
 4 Operation
 ===========
@@ -227,17 +237,25 @@ Phase  Name         Activity
 6      CORRELATE    correlator refinement
 =====  ===========  ===================================================
 
+From the cycle after its RESULT is ready, an acquisition reports IDLE,
+although CODE_LOAD, CONFIG and START stay refused BUSY until that RESULT's
+last beat is taken.
+
 4.1 Acquisition timing
 ----------------------
 
 Let *t*\ :sub:`s` be the cycle in which the START packet's last beat
 transfers. With reuse set, FILTER begins in cycle *t*\ :sub:`s` + 2. Without
-reuse, capture is armed in cycle *t*\ :sub:`s` + 2, and FILTER begins two
-cycles after the last snapshot word is written. From FILTER on every phase
-has the exact length below. N is the bin count, LANES the number of FFT
-lanes and S the number of snapshot samples the correlator takes in a cycle.
-The block is built with LANES = 4 and S = 16. The timing holds for LANES =
-2, 4 or 8 and S = 4, 8 or 16, the values a build of the block may take.
+reuse, capture is armed in cycle *t*\ :sub:`s` + 2 when the previous
+capture's flush has ended, and otherwise in the cycle after it ends. Arming
+then follows *t*\ :sub:`s` by at most 97 cycles, the flush of a capture that
+an ABORT stopped right after its arming, and the rise of ``rst_n`` or
+``fe_rst_n`` by at most 37 cycles, the time the front end takes to leave its
+reset. FILTER begins two cycles after the last snapshot word is written. From
+FILTER on every phase has the exact length below. N is the bin count, LANES
+the number of FFT lanes and S the number of snapshot samples the correlator
+takes in a cycle. This RTL builds only LANES = 4 and S = 16, and the
+formulas give the timing in LANES and S.
 
 ==========  ==============================  =========================
 Phase       Length in cycles                LANES = 4, S = 16
@@ -306,16 +324,22 @@ ABORT while an acquisition runs                           RESULT with aborted se
 ABORT while idle                                          ACK, nothing else
 Two responses ready in one cycle                          RESULT first, then the other
 ``m_axis_tready`` low while a response waits              ``s_axis_tready`` low until it is taken
-Front-end reset while capture is armed                    RESULT with capture error set
 CODE_LOAD, CONFIG or START during a RESULT                refused BUSY until its last beat is taken
-ABORT in cycle *c*\ :sub:`0` + T\ :sub:`L` + 11 or later   the RESULT, not marked aborted, then ACK
-START, ``fe_rst_n`` rising in *t*\ :sub:`s` + 2 or later  RESULT with capture error set
-START, ``fe_rst_n`` rising in *t*\ :sub:`s` + 1           captured as usual
+Request right behind an ABORT that stops an acquisition   CODE_LOAD, CONFIG and START refused BUSY
+Request between a capture's front-end reset and RESULT    CODE_LOAD, CONFIG and START refused BUSY
+ABORT in cycle *c*\ :sub:`0` + T\ :sub:`L` + 11 or later  the RESULT, not marked aborted, then ACK
+Front-end reset from the cycle before arming on           RESULT with capture error set
+Front-end reset before that, START waiting or not sent    arming waits for the front end, usual capture
 ========================================================  ==============================================
 
-Here an ABORT is placed by the cycle in which its last beat transfers, a START
-transfers in cycle *t*\ :sub:`s` while ``fe_rst_n`` is low, and *c*\ :sub:`0`
-is as in section 4.1. Every ABORT is answered by exactly one ACK with its own
+Here an ABORT is placed by the cycle in which its last beat transfers, and
+*c*\ :sub:`0` is as in section 4.1. A request right behind an ABORT
+transfers in the next cycle, which ``s_axis_tready`` still allows, and a
+CODE_LOAD counts by its header. A front-end reset is placed by the cycle in
+which ``fe_rst_n`` falls, and arming is the cycle given in section 4.1. A
+capture is in progress until the core has taken its 8,192nd byte, at most
+one ``fe_clk`` period and two ``clk`` cycles after the edge that offered it,
+and a front-end reset after that leaves the RESULT as usual. Every ABORT is answered by exactly one ACK with its own
 tag. When it stops an acquisition, the RESULT of that acquisition with the
 aborted flag set leaves first. A host therefore knows that there was nothing
 to abort when no RESULT, or one without the aborted flag, precedes the ACK. No
@@ -326,8 +350,9 @@ keeps its own RESULT.
 A CODE_LOAD clears its slot's valid flag when its header transfers, if it is
 not refused BUSY, and sets it only when exactly 64 data beats end with
 ``tlast``. The snapshot is held from the end of a capture until a core reset,
-the arming of the next capture, or an abort during capture. Responses leave in
-the order in which they become ready.
+the arming of the next capture, or an ABORT of a START without reuse that has
+not yet armed its capture. Responses leave in the order in which they become
+ready.
 
 ``s_axis_tready`` is high whenever the block is out of reset, except while a
 response is ready and not yet taken, which includes every cycle in which

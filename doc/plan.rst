@@ -178,10 +178,31 @@ Each side's FIFO reset synchronizer is cleared asynchronously by both raw
 resets and released on its own clock, so that even a reset shorter than one
 ``fe_clk`` period clears both pointers. The write side clears its pointer on
 the first ``fe_clk`` edge of its reset, and the read side stays in reset until
-a synchronizer shows that the write side has left its own. The core therefore
-never compares its cleared read pointer with a stale write pointer. A byte
-that finds the FIFO full is dropped and sets the sample overflow flag of the
-result.
+a synchronizer shows that the write side has left its own. The core compares
+its cleared read pointer with the write pointer at once, but reads nothing
+until then. A byte that finds the FIFO full is dropped and sets the sample
+overflow flag of the result.
+
+The front end counts a byte as unread until the read pointer's synchronizer
+shows it read. That takes the write pointer's synchronizer, one read and the
+read pointer's synchronizer, at most three ``clk`` periods and two ``fe_clk``
+edges, so at most 2 + floor(3 T\ :sub:`clk` / T\ :sub:`fe`) bytes look in
+use, two at the rated clocks. The eight bytes fill only when the core,
+which reads one byte a cycle, falls behind, which needs an ``fe_clk`` period
+shorter than the ``clk`` period.
+
+The write side's FIFO reset alone holds the front end's arm synchronizer and
+acknowledgement, and a flush ends only once the write side has left that
+reset and the read side its own. A capture therefore never arms into a front
+end that cannot yet see the arm level, and after any reset the next capture
+arms when the front end is ready (*Siskin-ACQ interface*, section 4.1). The
+read side's FIFO reset falls at any moment of the ``clk`` period, so one
+register takes it, and the end of the capture, the capture error, the arm
+level and the read pointer all follow that register. A front-end reset that
+falls during a capture therefore always ends it with exactly one capture
+error. In the ``fe_clk`` domain the write side's reset only clears registers
+that hold state, and it stays low at the edge after any edge that takes its
+fall late, so they need no such register.
 
 5 Sideband filters
 ==================
