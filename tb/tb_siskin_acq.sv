@@ -1353,6 +1353,9 @@ module tb_siskin_acq;
         finish_checked(c, $sformatf("capture after a 5 ns front-end reset %.1f ns after an edge", offsets[i]));
       end
 
+`ifdef ACQ_REVB
+      review_start_against_reset(c);
+`else
       // fe_rst_n rises in cycle t_s + 2, then in cycle t_s + 1
       bus.section("START against the rise of fe_rst_n");
       set_fe_period(FE_PERIOD);
@@ -1379,7 +1382,81 @@ module tb_siskin_acq;
           finish_checked(c, "fe_rst_n rising in cycle t_s + 1");
         end
       end
+`endif
     endtask
+
+`ifdef ACQ_REVB
+    // A START that finds fe_rst_n low, or a front-end reset that fell before
+    // it was parsed, waits for the front end and is captured as usual. A
+    // front-end reset that falls from cycle t_s + 1 on meets the armed
+    // capture and ends it with a capture error.
+    localparam real FE_PULSE = 5.0;
+
+    task automatic review_start_against_reset(test_case c);
+      longint fell;
+      bus.section("START against fe_rst_n");
+
+      // 5 ns pulse falling in t_s + 1 and t_s + 2
+      for (int later = 1; later <= 2; later++) begin
+        string what;
+        what = $sformatf("5 ns front-end reset falling in cycle t_s + %0d", later);
+        set_fe_period(FE_PERIOD);
+        start_acquisition(c, 1'b0, ARM_EDGES, FE_IDLE);
+        repeat (later - 1) @(negedge bus.clk);
+        #(bus.clk_low * 0.4);
+        off_clock_edges();
+        fell = bus.cycle + 1;
+        drive_fe_rst_n(1'b0);
+        #(FE_PULSE);
+        off_clock_edges();
+        drive_fe_rst_n(1'b1);
+        if (fell != last_end_cycle + later) begin
+          bus.fail($sformatf("%s: fell in cycle t_s + %0d", what, fell - last_end_cycle));
+        end
+        expect_short_result(acquisition_tag, FLAGS_CAPTURE, what);
+        bus.fe_mode = FE_IDLE;
+      end
+
+      // fe_rst_n low across the START, rising in t_s + 2 and t_s + 1
+      for (int late = 1; late >= 0; late--) begin
+        set_fe_period(FE_PERIOD);
+        bus.fe_mode = FE_JUNK;
+        @(negedge bus.fe_clk);
+        off_clock_edges();
+        drive_fe_rst_n(1'b0);
+        repeat (3) @(posedge bus.fe_clk);
+        start_checked(c);
+        if (late) @(negedge bus.clk);
+        off_clock_edges();
+        drive_fe_rst_n(1'b1);
+        if (bus.cycle + 1 - last_end_cycle != 1 + late) begin
+          bus.fail($sformatf("fe_rst_n rose in cycle t_s + %0d, meant + %0d", bus.cycle + 1 - last_end_cycle, 1 + late));
+        end
+        finish_checked(c, $sformatf("fe_rst_n rising in cycle t_s + %0d", 1 + late));
+      end
+
+      // 5 ns pulse falling in cycle t_s, while the START is offered
+      set_fe_period(FE_PERIOD);
+      bus.fe_mode = FE_JUNK;
+      to_falling_edge();
+      fork
+        start_checked(c);
+        begin
+          #(bus.clk_low * 0.4);
+          off_clock_edges();
+          fell = bus.cycle + 1;
+          drive_fe_rst_n(1'b0);
+          #(FE_PULSE);
+          off_clock_edges();
+          drive_fe_rst_n(1'b1);
+        end
+      join
+      if (fell != last_end_cycle) begin
+        bus.fail($sformatf("fe_rst_n fell in cycle t_s + %0d, meant + 0", fell - last_end_cycle));
+      end
+      finish_checked(c, "5 ns front-end reset falling in cycle t_s");
+    endtask
+`endif
 
     // ABORT with tag 8 at every cycle around the end of a tag-7 acquisition.
     // An ABORT that transfers before cycle T_ABORT_LATE of CORRELATE aborts
@@ -1913,6 +1990,9 @@ module tb_siskin_acq;
     int        random_starts = 0;
     bit        model_busy = 1'b0;
     logic [7:0] model_start_tag = '0;
+`ifdef ACQ_REVB
+    longint    model_start_edges = 0;
+`endif
 
     // Predicts the responses of one request and updates the expected state.
     // Captures never complete here because no bytes are offered while armed.
@@ -2106,6 +2186,14 @@ module tb_siskin_acq;
         end else if (action < 7) begin
           // front-end reset ends an armed capture with a capture error
           check_predicted($sformatf("step %0d before front-end reset", step));
+`ifdef ACQ_REVB
+          // A START that still waits for the front end is not armed, and a
+          // reset then only delays it. The pulse waits for the arming
+          // deadline of the eighth fe_clk edge after the START.
+          if (model_busy) begin
+            while (bus.fe_edges < model_start_edges + ARM_EDGES) @(negedge bus.clk);
+          end
+`endif
           pulse_front_end_reset($urandom_range(3, 1));
           if (model_busy) begin
             predicted.push_back('{result_header(model_start_tag, FLAGS_CAPTURE), MASK_RESULT, 1'b1});
@@ -2115,8 +2203,20 @@ module tb_siskin_acq;
         end else begin
           logic [63:0] head;
           head = random_request_beats(beats);
+`ifdef ACQ_REVB
+          begin
+            bit idle_before;
+            idle_before = !model_busy;
+            predict(beats);
+            send(beats);
+            if (idle_before && model_busy) begin
+              model_start_edges = bus.fe_edges - ((bus.fe_seen_time > last_end_time) ? 1 : 0);
+            end
+          end
+`else
           predict(beats);
           send(beats);
+`endif
           // a START that arms or an ABORT changes the phase: let it settle
           if (head[63:56] == OP_START || head[63:56] == OP_ABORT || $urandom_range(3) == 0) begin
             check_predicted($sformatf("step %0d %h", step, head));
