@@ -14,6 +14,7 @@ interface acq_bench_if;
   real     fe_period    = 4.0;
   longint  cycle_limit  = 64'd2_000_000;
   int      errors       = 0;
+  int      error_limit  = 25;
 
   // ==========================================================================
   // Clocks
@@ -123,7 +124,7 @@ interface acq_bench_if;
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (errors >= 25) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", errors);
       $finish;
     end

@@ -1978,7 +1978,236 @@ module tb_siskin_acq;
       quiet_front_end();
       check_status("end of early ABORT test", PHASE_IDLE);
       bus.note($sformatf("%0d early ABORTs, %0d flag misses", early_aborts, flag_misses));
+`ifdef ACQ_REVB
+      // A design that serves the late requests keeps running, and every
+      // case after it reports, so the run lists them all.
+      bus.error_limit = 200;
+      bus.cycle_limit = bus.cycle + 10 * acquisition_timeout(c.bin_count(), 1'b0, ARM_EDGES) + 100000;
+      early_late_requests(c);
+      early_idle_pulses(c);
+      check_status("end of revision B cases", PHASE_IDLE);
+`endif
     endtask
+
+`ifdef ACQ_REVB
+    // ========================================================================
+    // Revision B: requests right behind a cycle with two responses
+    // ========================================================================
+    // A request beat that transfers in the cycle in which two responses
+    // become ready is parsed at once. While the RESULT is owed, START,
+    // CONFIG and CODE_LOAD are refused BUSY.
+
+    // ABORT while idle, and every response up to its ACK. An idle block
+    // answers with the ACK alone; a block that still runs an acquisition
+    // sends its RESULT first and is idle after it.
+    task automatic abort_to_idle(string what);
+      logic [7:0] tag;
+      response_t  r;
+      tag = new_tag();
+      send_one(header(OP_ABORT, tag, 48'd0));
+      forever begin
+        next_response(r, 4000, what);
+        if (r.length == 0) return;
+        if (r.beat[0][63:56] == OP_ACK && r.beat[0][55:40] == {tag, OP_ABORT}) return;
+        bus.fail($sformatf("%s: response %h ahead of the ACK of an ABORT while idle", what, r.beat[0]));
+      end
+    endtask
+
+    task automatic check_next_cycle(longint first, string what);
+      if (last_end_cycle != first + 1) begin
+        bus.fail($sformatf("%s: transferred %0d cycles after the request ahead of it", what, last_end_cycle - first));
+      end
+    endtask
+
+    task automatic early_late_requests(test_case c);
+      logic [7:0]  abort_tag;
+      logic [7:0]  late_tag;
+      logic [7:0]  status_tag;
+      longint      ahead;
+      longint      result_cycle;
+      response_t   r;
+      string       what;
+
+      bus.section("requests right behind an ABORT or an ending acquisition");
+      set_fe_period(FE_PERIOD);
+      start_checked(c);
+      finish_checked(c, "capture ahead of the requests right behind");
+
+      // START with reuse in the cycle after an ABORT in SEARCH
+      what = "START with reuse right behind an ABORT in SEARCH";
+      start_acquisition(c, 1'b1, 0, FE_IDLE);
+      while (bus.cycle < acquisition_start + T_ARM + T_PREPARE + T_B / 2) @(negedge bus.clk);
+      check_status({what, ", STATUS before it"}, PHASE_SEARCH);
+      abort_tag = new_tag();
+      late_tag = new_tag();
+      send_one(header(OP_ABORT, abort_tag, 48'd0));
+      ahead = last_end_cycle;
+      send_one(header(OP_START, late_tag, 48'd1));
+      check_next_cycle(ahead, what);
+      expect_short_result(acquisition_tag, FLAGS_ABORTED, what);
+      expect_ack(OP_ABORT, abort_tag, what);
+      expect_error(OP_START, late_tag, ERR_BUSY, what);
+      expect_quiet(200, what);
+      abort_to_idle({what, ", ABORT after it"});
+
+      // The next START has the timing of section 4.1. A STATUS parsed in
+      // the cycle in which it ends, and a START with reuse right behind it.
+      what = "START with reuse right behind a STATUS parsed as the acquisition ends";
+      start_acquisition(c, 1'b1, 0, FE_IDLE);
+      result_cycle = acquisition_start + T_ARM + T_PREPARE + longint'(c.bin_count()) * T_B + T_CORRELATE;
+      while (bus.cycle < result_cycle - 3) @(negedge bus.clk);
+      status_tag = new_tag();
+      late_tag = new_tag();
+      send_one(header(OP_STATUS, status_tag, 48'd0));
+      ahead = last_end_cycle;
+      send_one(header(OP_START, late_tag, 48'd1));
+      check_next_cycle(ahead, what);
+      if (ahead != result_cycle - 2) begin
+        bus.fail($sformatf("%s: STATUS transferred %0d cycles before the RESULT header, meant 2", what,
+                           result_cycle - ahead));
+      end
+      next_response(r, 200, what);
+      check_result(r, c, acquisition_tag, acquisition_start, 1'b1,
+                   "START with reuse after one right behind an ABORT");
+      next_response(r, short_timeout(), what);
+      if (r.length != 0 && r.beat[0][63:48] != {OP_STATE, status_tag}) begin
+        bus.fail($sformatf("%s: expected the STATUS answer, got %h", what, r.beat[0]));
+      end
+      expect_error(OP_START, late_tag, ERR_BUSY, what);
+      expect_quiet(200, what);
+      abort_to_idle({what, ", ABORT after it"});
+
+      // CONFIG in the cycle after an ABORT in FILTER changes nothing
+      what = "CONFIG right behind an ABORT in FILTER";
+      start_acquisition(c, 1'b1, 0, FE_IDLE);
+      repeat (20) @(negedge bus.clk);
+      abort_tag = new_tag();
+      late_tag = new_tag();
+      send_one(header(OP_ABORT, abort_tag, 48'd0));
+      ahead = last_end_cycle;
+      send_one(config_header(late_tag, ~c.slot(), 8'h11, 8'd7, 16'h0123));
+      check_next_cycle(ahead, what);
+      expect_short_result(acquisition_tag, FLAGS_ABORTED, what);
+      expect_ack(OP_ABORT, abort_tag, what);
+      expect_error(OP_CONFIG, late_tag, ERR_BUSY, what);
+      expect_quiet(200, what);
+      check_status({what, ", STATUS after it"}, PHASE_IDLE);
+      configure(c.config_word, {what, ", configuration again"});
+
+      // START without reuse in the cycle after an ABORT of a capture, with
+      // m_axis_tready low from the cycle before the ABORT for 200 cycles
+      what = "START right behind an ABORT in CAPTURE, m_axis_tready low";
+      start_acquisition(c, 1'b0, ARM_EDGES, FE_IDLE);
+      bus.fe_mode = FE_IDLE;
+      repeat (20) @(negedge bus.clk);
+      bus.sink_budget = 0;
+      abort_tag = new_tag();
+      late_tag = new_tag();
+      @(negedge bus.clk);
+      send_one(header(OP_ABORT, abort_tag, 48'd0));
+      ahead = last_end_cycle;
+      send_one(header(OP_START, late_tag, 48'd0));
+      check_next_cycle(ahead, what);
+      repeat (200) @(negedge bus.clk);
+      if (bus.responses.size() != 0 || bus.seen_m_tvalid !== 1'b1) begin
+        bus.fail($sformatf("%s: the RESULT is not held at m_axis_tready", what));
+      end
+      bus.sink_budget = -1;
+      expect_short_result(acquisition_tag, FLAGS_ABORTED, what);
+      expect_ack(OP_ABORT, abort_tag, what);
+      expect_error(OP_START, late_tag, ERR_BUSY, what);
+      expect_quiet(200, what);
+      abort_to_idle({what, ", ABORT after it"});
+      check_status({what, ", STATUS after it"}, PHASE_IDLE);
+    endtask
+
+    // ========================================================================
+    // Revision B: START after a short front-end reset while idle
+    // ========================================================================
+    // A 0.5 ns fe_rst_n pulse between two fe_clk edges in cycle p, START
+    // without reuse in p + 2, ABORT later, and the next START in the cycle
+    // after the ABORT's ACK. That START must meet the arming deadline of
+    // the eighth fe_clk edge, where its bytes begin. Bytes keep coming after
+    // the snapshot, so a capture that lost bytes still ends, with the wrong
+    // RESULT.
+    localparam real IDLE_PULSE = 0.5;
+    localparam real PULSE_AFTER_CLK = 0.2;
+
+    task automatic idle_pulse_start(test_case c, real phase, int abort_offset);
+      logic [7:0] tag;
+      longint     pulse_cycle;
+      longint     edges_before;
+      real        fell;
+      response_t  r;
+      string      what;
+
+      what = $sformatf("START after a %.1f ns fe_rst_n pulse while idle, %.1f ns after fe_clk, ABORT at p + %0d",
+                       IDLE_PULSE, phase, abort_offset);
+      bus.section(what);
+      set_fe_period(FE_PERIOD);
+      bus.fe_mode = FE_IDLE;
+      repeat (4) @(posedge bus.fe_clk);
+
+      // pulse in cycle p, clear of both clocks' rising edges
+      @(posedge bus.fe_clk);
+      #(phase);
+      @(posedge bus.clk);
+      #(PULSE_AFTER_CLK);
+      pulse_cycle = bus.cycle + 1;
+      edges_before = bus.fe_edges;
+      fell = $realtime - bus.fe_seen_time;
+      drive_fe_rst_n(1'b0);
+      #(IDLE_PULSE);
+      drive_fe_rst_n(1'b1);
+      if (bus.fe_edges != edges_before) begin
+        bus.fail($sformatf("%s: an fe_clk edge fell inside the pulse", what));
+      end
+      bus.note($sformatf("pulse %.3f ns after an fe_clk edge in cycle %0d", fell, pulse_cycle));
+
+      // START in p + 2 and ABORT in p + abort_offset
+      while (bus.cycle < pulse_cycle + 1) @(negedge bus.clk);
+      tag = new_tag();
+      send_one(header(OP_START, tag, 48'd0));
+      acquisition_tag = tag;
+      held_valid = 1'b0;
+      expected_state.snapshot = 1'b0;
+      if (last_end_cycle != pulse_cycle + 2) begin
+        bus.fail($sformatf("%s: START transferred in p + %0d", what, last_end_cycle - pulse_cycle));
+      end
+      while (bus.cycle < pulse_cycle + abort_offset - 1) @(negedge bus.clk);
+      tag = new_tag();
+      send_one(header(OP_ABORT, tag, 48'd0));
+      if (last_end_cycle != pulse_cycle + abort_offset) begin
+        bus.fail($sformatf("%s: ABORT transferred in p + %0d", what, last_end_cycle - pulse_cycle));
+      end
+      next_response(r, short_timeout(), what);
+      check_short_result(r, acquisition_tag, FLAGS_ABORTED, what);
+      next_response(r, short_timeout(), what);
+      if (r.length == 0) return;
+      if (r.beat[0][63:40] != {OP_ACK, tag, OP_ABORT}) begin
+        bus.fail($sformatf("%s: expected ACK of the ABORT, got %h", what, r.beat[0]));
+      end
+
+      // next START in the cycle after the ACK, bytes from the eighth edge
+      keep_bytes = 1'b1;
+      bus.fast_after = 16;
+      bus.fast_period = 1.5;
+      start_acquisition(c, 1'b0, ARM_EDGES, FE_JUNK);
+      keep_bytes = 1'b0;
+      if (last_end_cycle != r.end_cycle + 1) begin
+        bus.fail($sformatf("%s: START transferred %0d cycles after the ACK", what, last_end_cycle - r.end_cycle));
+      end
+      finish_acquisition(c, 1'b0, ARM_EDGES, what, r);
+      bus.fast_after = -1;
+      bus.fe_mode = FE_IDLE;
+    endtask
+
+    task automatic early_idle_pulses(test_case c);
+      real phases  [4] = '{1.0, 5.0, 9.0, 13.0};
+      int  offsets [4] = '{17, 12, 17, 22};
+      foreach (phases[i]) idle_pulse_start(c, phases[i], offsets[i]);
+    endtask
+`endif
 
     // ========================================================================
     // Test: random requests against a reference of the packet rules
