@@ -308,3 +308,4 @@ include flow/revb.mk
 include flow/handoff.mk
 include scripts/early_abort.mk
 include scripts/monitor_fault.mk
+include scripts/revb_checks.mk
