@@ -102,12 +102,13 @@ module tb_fe_reset_split;
   // ==========================================================================
   // Ports
   // ==========================================================================
-  // Every response header is kept with its cycle.
+  // Every response header is kept with its cycle, numbered by the edge
+  // that closes it.
   always @(posedge clk) begin
     if (rst_n && m_axis_tvalid === 1'b1) begin
       if (!in_packet) begin
         headers.push_back(m_axis_tdata);
-        header_cycles.push_back(cycle);
+        header_cycles.push_back(cycle + 1);
       end
       in_packet <= (m_axis_tlast !== 1'b1);
     end
