@@ -537,3 +537,248 @@ that release 1.2 judges.
 * The derived timing of section 1 is run only against the released sizes.
   Other pairs are judged by the table of ``make test-bench-params`` and by
   the two-lane bench failing on the released RTL.
+
+7 Revision B
+============
+
+Revision B carries the mended RTL of the functional ECO and three further
+mends of the sequencer and the capture unit. Its bench is the shared bench
+built with the define ``ACQ_REVB``, and it adds the early-ABORT run to the
+eleven runs of the frozen build. Without the define the bench is unchanged,
+and the logs of the frozen and ECO builds equal those of release 1.2 line
+for line. With it, three runs check the behaviour that revision B changes.
+
+7.1 Front-end reset against START
+---------------------------------
+
+Revision B arms a capture only once the front end's FIFO write side has
+left its reset, so a START whose transfer finds ``fe_rst_n`` low, or whose
+front-end reset fell before it was parsed, waits in FLUSH and is captured as
+usual. A front-end reset that falls in cycle *t*\ :sub:`s` + 1 or later
+meets the armed capture and ends it with a capture error. The review run
+checks both sides of that boundary, each fall or rise placed in its cycle
+and checked there.
+
+==============================================================  ================
+Case                                                            Outcome
+==============================================================  ================
+5 ns pulse falling in *t*\ :sub:`s` + 1                         capture error
+5 ns pulse falling in *t*\ :sub:`s` + 2                         capture error
+``fe_rst_n`` low at the START, rising in *t*\ :sub:`s` + 2      captured, model
+``fe_rst_n`` low at the START, rising in *t*\ :sub:`s` + 1      captured, model
+5 ns pulse falling in *t*\ :sub:`s`, as the START transfers     captured, model
+==============================================================  ================
+
+The random run pulses ``fe_rst_n`` on a running acquisition only from the
+eighth ``fe_clk`` edge after its START, the arming deadline of *Siskin-ACQ
+interface*, section 2. An earlier pulse can meet a START that still waits
+for the front end, which revision B then captures after the reset instead
+of ending it with a capture error. The stimulus is otherwise that of the
+released bench, but the waits shift the random stream, so the run's
+requests differ from those of the released builds.
+
+7.2 Requests behind two responses
+---------------------------------
+
+The released RTL held a request beat that transferred in a cycle in which
+two responses became ready until the second had left the response queue,
+and judged it then. A START behind an ABORT that stopped an acquisition was
+served late, as was a CONFIG or CODE_LOAD. Revision B parses every beat in
+the cycle after it transfers, so such a request meets the owed RESULT and is
+refused BUSY (*Siskin-ACQ interface*, section 5). The early-ABORT run places
+each request in the cycle after the one ahead of it and checks that cycle.
+
+===================================================  ==================================
+Case                                                 Responses
+===================================================  ==================================
+START with reuse behind an ABORT in SEARCH           aborted RESULT, ACK, ERROR BUSY
+START with reuse behind a STATUS parsed in the       RESULT (model, section 4.1 timing),
+cycle in which the acquisition ends                  STATUS, ERROR BUSY
+CONFIG behind an ABORT in FILTER                     aborted RESULT, ACK, ERROR BUSY,
+                                                     configuration unchanged
+START behind an ABORT in CAPTURE, ``m_axis_tready``  aborted RESULT, ACK, ERROR BUSY
+low from the cycle before the ABORT for 200 cycles
+===================================================  ==================================
+
+Each case must then stay quiet for 200 cycles, and an ABORT after it must
+get its ACK alone. The acquisition in the second case is the START that
+follows the first, which must show the timing of *Siskin-ACQ interface*,
+section 4.1, to the cycle.
+
+7.3 START after a short front-end reset
+---------------------------------------
+
+In the released RTL a START that followed a short ``fe_rst_n`` pulse while
+idle could arm its capture while the FIFO write side was still in reset,
+which lengthened the arming round trip of an ABORT behind it. The next
+START then missed the arming deadline, and its snapshot began two bytes
+late. The early-ABORT run makes a 0.5 ns pulse with no ``fe_clk`` edge inside
+in cycle *p*, a START in *p* + 2, an ABORT, and the next START in the cycle
+after the ABORT's ACK, with ``fe_clk`` at 15.258 ns and bytes from its
+eighth edge on. Its RESULT must equal the model's. The pulse falls 0.2 ns
+after the first ``clk`` edge that follows the given time after an ``fe_clk``
+edge, and the table below gives the four placements.
+
+==========  ==========  ==========================================
+Pulse       ABORT       RTL of the ECO build
+==========  ==========  ==========================================
+1.0 ns      *p* + 17    fails, RESULT beats 1, 2 and 4
+5.0 ns      *p* + 12    fails, RESULT beats 1, 2 and 4
+9.0 ns      *p* + 17    fails, RESULT beats 1, 2 and 4
+13.0 ns     *p* + 22    fails, RESULT beats 1, 2 and 4
+==========  ==========  ==========================================
+
+7.4 Front-end reset split across the capture registers
+------------------------------------------------------
+
+The released capture unit took the asynchronous fall of its read-side FIFO
+reset into several registers directly. If the fall comes just before a
+``clk`` edge and only some of them take it, the capture ends without a
+capture error and the acquisition stays in CAPTURE for good. Revision B
+takes that reset through one register, ``read_run_q``. The port bench cannot
+reach inside the block, so the top ``tests/fe_reset_split/tb_fe_reset_split.sv``
+starts a capture with a byte on every ``fe_clk`` edge, lets ``fe_rst_n`` fall
+20 ps before a ``clk`` edge after 300 bytes, and holds one register at its
+old value across that edge. It expects one capture-error RESULT within 16
+cycles and STATUS phase 0 after 400 quiet cycles.
+
+==================  ==============  ==========================================
+RTL                 Register held   Outcome
+==================  ==============  ==========================================
+ECO                 none            capture error 2 cycles after the fall
+ECO                 ``error_q``     no response within 16 cycles, STATUS
+                                    phase 1
+revision B          ``error_q``     capture error 3 cycles after the fall
+revision B          ``read_run_q``  capture error 4 cycles after the fall
+==================  ==============  ==========================================
+
+7.5 Each mend shown failing
+---------------------------
+
+``make revb-mends`` runs the early-ABORT run with the revision B bench on
+the RTL of the ECO build, which must fail on the eight cases of sections 7.2
+and 7.3 and no other line, and then on revision B, which must pass. The ECO
+RTL gives 20 lines, the first and last of which are below.
+
+::
+
+    BENCH FAIL cycle 245761: START with reuse right behind an ABORT in SEARCH: no response within 64 cycles
+    BENCH FAIL cycle 488072: START after a 0.5 ns fe_rst_n pulse while idle, 13.0 ns after fe_clk, ABORT at p + 22: RESULT beat 4 is 00000000045724a8, expected 0000000004509728
+    BENCH FAIL: 20 errors
+
+``make revb-unmended`` takes one mend out of a copy of revision B with the
+edits of the sign-off's fault entries, and each copy must fail the run on
+its own cases alone. Without the sequencer's mend the run fails the four
+cases of section 7.2 on 8 lines. Without the arming mend (the write side's
+reset alone on the arm synchronizer, ``write_ready`` in the flush condition
+and ``read_run_q`` on the flush output) it fails the four cases of section
+7.3 on 12 lines. Of those three edits alone, the first fails the 13.0 ns
+case and the second the 1.0 and 5.0 ns cases. The third alone passes the
+early-ABORT run and fails the review run's pulse in *t*\ :sub:`s` with a
+capture error. ``make fe-reset-split`` runs the four cases of section 7.4.
+
+7.6 Arming of revision B
+------------------------
+
+The table below gives the cycle in which the capture unit's start is high,
+counted from *t*\ :sub:`s`, measured with ``clk`` at 943 ps and ``fe_clk``
+at 15.258 ns on a copy of the bench that reads the RTL, over the phases and
+offsets given.
+
+==================================================  ==========  ==========
+START                                               Measured    Bound
+==================================================  ==========  ==========
+idle, long after any reset                          2           2
+at once after the ACK of an ABORT of an armed       31 to 94    97
+capture, ABORT 0 to 120 cycles after its START
+after a 0.5 or 5 ns ``fe_rst_n`` pulse, 0 to 60     2 to 36     37
+cycles later
+after the 0.5 ns pulse, START and ABORT of          2 to 90     97
+section 7.3, ABORT in *p* + 3 to *p* + 40
+at once after a capture-error RESULT, 5 ns pulse    18 to 33    37
+after a core reset, CODE_LOAD and CONFIG            2           2
+==================================================  ==========  ==========
+
+The bounds follow from the crossings. With *c* = ceil(3 x 15.258 / 0.943)
+= 49 cycles for a level to reach the front end, be acknowledged and come
+back, the arm level of a START in cycle *s* rises at the edge that closes
+*s* + 2, falls at most *c* + 2 cycles later, once acknowledged, and the
+next capture's start follows at most *c* + 4 cycles after that, in cycle
+*s* + 2\ *c* + 8. An ABORT in *s* + 1 is answered by five RESULT beats and
+the ACK, so the next START transfers in *s* + 9 at the earliest and arms
+at most 2\ *c* - 1 = 97 cycles after its own *t*\ :sub:`s`. After a front-end reset the write side
+leaves it on the second ``fe_clk`` edge after ``fe_rst_n`` rises, and
+``write_ready``, the flush register and the start register add four
+cycles, so the capture arms at most ceil(2 x 15.258 / 0.943) + 4 = 37
+cycles after the later of *t*\ :sub:`s` and the rise. A START whose
+transfer finds ``fe_rst_n`` low therefore waits for as long as the reset
+lasts. The eighth-edge deadline of *Siskin-ACQ interface*, section 2, needs
+the arm level up before the seventh ``fe_clk`` edge, which holds for any
+phase while the capture arms by 6 x 15.258 / 0.943 = 97.08 cycles after
+*t*\ :sub:`s`.
+
+A front-end reset that falls in cycle *n* during a capture gives the
+capture-error RESULT header in cycle *n* + 3 (54 falls at 18 offsets in the
+cycle), one cycle later than the released RTL because of ``read_run_q``.
+A capture counts as in progress for a reset that falls up to 16.2 to 16.9
+ns after the ``fe_clk`` edge that offers its 8,192nd byte (six phases,
+found by bisection to 15 ps). The byte is written on the next ``fe_clk``
+edge and crosses in two ``clk`` edges, so the bound is 15.258 + 2 x 0.943
+= 17.14 ns.
+
+7.7 Bench figures of revision B
+-------------------------------
+
+The table below gives the runs' times from one ``python3
+scripts/run_bench.py`` of each build on a shared machine, with the
+release 1.2 bench and with the revision B changes.
+
+=========================================  ==========  ==========  ==========
+Run                                        Frozen      ECO         Revision B
+=========================================  ==========  ==========  ==========
+workload                                   1.5 s       1.1 s       1.3 s
+detect 1                                   1.7 s       1.8 s       2.0 s
+detect 2                                   2.3 s       2.1 s       2.8 s
+detect 3                                   2.2 s       2.5 s       2.6 s
+errors                                     0.6 s       0.6 s       0.3 s
+backpressure                               0.3 s       0.6 s       0.3 s
+reset                                      1.2 s       1.5 s       0.8 s
+overrun                                    2.0 s       2.3 s       2.0 s
+random 1                                   0.5 s       0.4 s       0.3 s
+random 2                                   0.3 s       0.4 s       0.3 s
+review                                     6.8 s       8.3 s       7.3 s
+early_abort                                n/a         0.8 s       2.1 s
+all runs                                   19.5 s      22.4 s      22.2 s
+=========================================  ==========  ==========  ==========
+
+Times on this machine vary by a third between repeated runs of the same
+bench (the frozen build's review run took 9.0 s and 6.8 s). The cycle
+counts are exact. The review run grows from 1,569,791 to 1,671,453 cycles
+with the two captures of section 7.1, and the early-ABORT run from 164,832
+to 487,856 cycles, most of them in the five captures and one-bin searches
+of sections 7.2 and 7.3.
+
+7.8 Known weaknesses
+--------------------
+
+The points below were found while the cases of revision B were written.
+
+* Every START case that relies on the arming deadline must set the 15.258
+  ns front-end clock itself. A checked capture leaves ``fe_clk`` at 1.5 ns,
+  where eight edges are shorter than the synchronizers of a capture that
+  waits for the front end, and a START case that follows it at that clock
+  loses bytes on a correct design.
+* The port bench sees the arming only through the model comparison of a
+  capture whose bytes begin on the eighth ``fe_clk`` edge. The arming cycles
+  of section 7.6 were measured on a copy of the bench that reads the RTL,
+  and no run checks the margin of 3 cycles between the measured 94 and the
+  limit of 97.08.
+* The random run no longer pulses ``fe_rst_n`` while a START waits for the
+  front end. That case is covered by the review run's pulse in
+  *t*\ :sub:`s` alone, at one phase.
+* The split-reset top holds one register at a time across one edge, 20 ps
+  after the fall, with the capture in mid-snapshot. It does not hold the
+  write pointer synchronizer, ``write_ready`` or the read pointer, which
+  follow ``read_run_q`` in revision B, and it runs only on the RTL.
+* The third edit of the arming mend alone is caught by the review run
+  only, not by the early-ABORT run that ``make revb-unmended`` runs.
