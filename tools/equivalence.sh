@@ -16,8 +16,14 @@ mkdir -p "$work/in"
 # ----------------------------------------------------------------------------
 # Reference and netlist without the scan outputs
 # ----------------------------------------------------------------------------
-lib_args=()
+# eqcheck reads the job from its own folder, so relative paths (the kit
+# release 1.1 copies) are resolved first.
+libs=()
 for lib in $SLOW_LIB_FILES; do
+  libs+=("$(realpath -e "$lib")")
+done
+lib_args=()
+for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
 gatesyn ref --top "$top" "${lib_args[@]}" --names slang --remove-port scan_out --all-boxes \
@@ -37,7 +43,7 @@ python3 scripts/register_names.py "$work/in/net.v" \
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
-libs=$(printf "'%s', " $SLOW_LIB_FILES)
+job_libs=$(printf "'%s', " "${libs[@]}")
 
 # An x of the reference (a read past an array's end, an x constant) may take
 # any value in the netlist only under dont_care; the findings tell whether
@@ -52,7 +58,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: [${libs%, }]
+liberty_files: [${job_libs%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true

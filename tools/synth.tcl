@@ -18,7 +18,11 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-flow_source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_RC_FILE)] && $::env(LAYER_RC_FILE) ne ""} {
+  flow_source $::env(LAYER_RC_FILE)
+} else {
+  flow_source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # Sources
 read_rtl -arrays bits -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
