@@ -57,7 +57,7 @@ FORCE:
 # ============================================================================
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || ($(PYTHON) scripts/rtl_files.py; exit 1)
-	@$(STAMP) $@ $(RTL_FILES) constraints tools/synth.tcl -- \
+	@$(STAMP) $@ $(RTL_FILES) constraints tools/synth.tcl $(LAYER_RC_FILE) -- \
 	  $(SLOW_LIB_FILES) $(QUOTED_DONT_USE) $(CLOCK_GATE_CELL) $(TIE_HI_CELL) $(TIE_LO_CELL)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
@@ -87,7 +87,7 @@ unit-counts: $(UNIT_DIR)/unit_cells.txt
 $(LAYOUT_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) constraints flow/load.tcl flow/floorplan.tcl \
 	  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/port_registers.tcl \
-	  flow/checks.tcl -- \
+	  flow/checks.tcl $(LAYER_RC_FILE) -- \
 	  $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_WALL) $(MACRO_CODE) $(PORT_REGION_WIDTH) \
 	  $(MACRO_CHANNEL) $(MACRO_CHANNEL_MOUTH) $(MACRO_BACK_GAP) $(MACRO_EAST_AREA) $(MACRO_HALO) $(TAP_DISTANCE) \
 	  $(WEST_PINS) $(EAST_PINS) $(PIN_LAYERS) $(SUPPLY_PIN_LAYER) $(SLOW_LIB_FILES)
@@ -187,7 +187,8 @@ CELL_GDS            = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v
 
 $(LAYOUT_DIR)/6_final.stamp: $(ROUTED_DB) FORCE
 	@$(STAMP) $@ $(ROUTED_DB) constraints flow/load.tcl flow/final.tcl flow/reports.tcl \
-	  flow/checks.tcl $(LAYOUT_HOOKS) -- $(ROUTED_SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) $(FILL_CELLS)
+	  flow/checks.tcl $(LAYOUT_HOOKS) $(RCX_RULES_FILE) -- $(ROUTED_SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) \
+	  $(FILL_CELLS)
 
 $(FINAL_DB): $(LAYOUT_DIR)/6_final.stamp $(ROUTED_DB)
 	$(call run_layout,6_final,flow/final.tcl,BOTH_CORNERS=1 CLOCK_TREE_BUILT=1)

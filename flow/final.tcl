@@ -8,6 +8,9 @@ set input_db $out_dir/5_2_route.odb
 source $flow_dir/load.tcl
 source $flow_dir/checks.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info exists ::env(RCX_RULES_FILE)] && $::env(RCX_RULES_FILE) ne ""} {
+  set rules $::env(RCX_RULES_FILE)
+}
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires

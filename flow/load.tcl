@@ -58,7 +58,13 @@ if {[info exists ::clock_tree_built]} {
 }
 
 # Wires and cells
-source $::env(PLATFORM_DIR)/setRC.tcl
+# LAYER_RC_FILE takes the place of the kit's layer RC, for a build on a later
+# kit release.
+if {[info exists ::env(LAYER_RC_FILE)] && $::env(LAYER_RC_FILE) ne ""} {
+  source $::env(LAYER_RC_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 # The platform's clock wire estimate is far above M5's, where the tree runs.
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
