@@ -27,4 +27,38 @@ $(REVB_DESIGN): $(REVB_DIR)/src.stamp
 
 revb-sources: $(REVB_DESIGN)
 
-.PHONY: revb-sources
+# ----------------------------------------------------------------------------
+# Layout on kit release 1.1
+# ----------------------------------------------------------------------------
+# The frozen build's targets and scripts run in a make of their own, on the
+# mended RTL, with the kit release 1.1 Liberty at every corner, its layer RC
+# and its extraction rules.
+REVB_FLOW_DIR       = $(REVB_DIR)/flow
+REVB_STAGES         = synth floorplan place-global place cts route final equivalence
+REVB_LAYOUT         = $(MAKE) FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILES="$(REVB_RTL_FILES)" \
+                        SLOW_LIB_FILES="$(call kit11_libs,SS)" FAST_LIB_FILES="$(call kit11_libs,FF)" \
+                        TYPICAL_LIB_FILES="$(call kit11_libs,TT)" \
+                        LAYER_RC_FILE=$(KIT11_LAYER_RC) RCX_RULES_FILE=$(KIT11_RULES)
+
+$(addprefix revb-,$(REVB_STAGES)): revb-%: $(REVB_DESIGN) $(KIT11_RULES)
+	$(REVB_LAYOUT) $*
+
+revb: revb-final
+	$(PYTHON) scripts/banned_cells.py $(REVB_FLOW_DIR)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, from the
+# kit release 1.1 Liberty of that corner.
+handoff-revb: revb
+	$(call handoff_kit11,$(REVB_FLOW_DIR),6_final,build/handoff/revb)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off judges revision B after the ECO build.
+REVB_SIGNOFF_CONFIG = signoff/siskin_acq_revb.toml
+signoff: revb
+
+.PHONY: revb-sources revb handoff-revb $(addprefix revb-,$(REVB_STAGES))
