@@ -275,11 +275,12 @@ worst-paths: $(FINAL_DB)
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# All three builds are judged, the frozen one, the kit 1.1 ECO on it and the
-# functional ECO on that, one whole sign-off at a time. Eight jobs peaked at
-# about 25 GB at this size (run r07). SIGNOFF_FLAGS=--release applies the
-# release bars and compares the main figures with runs/signoff.csv. --record
-# rewrites that file and must run without --release (run r12).
+# Three builds are judged, the frozen one, the kit 1.1 ECO on it and
+# revision B, one whole sign-off at a time. Eight jobs peaked at about 25 GB
+# at this size (run r07). SIGNOFF_FLAGS=--release applies the release bars
+# and compares the main figures with runs/signoff.csv. --record rewrites that
+# file and must run without --release (run r12). The functional ECO's
+# targets (eco2, eco2-masks, handoff-eco2) still run by hand.
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_FLAGS       ?=
 
@@ -287,13 +288,14 @@ signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO_DIR)/6_eco.v DEF=$(ECO_DEF) \
 	  CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO2_DIR)/6_eco2.v DEF=$(ECO2_DIR)/6_eco2.def \
-	  CHECKS_DIR=build/checks/eco2 || status=1; \
-	$(MAKE) early-abort monitor-fault test-bench-params eco2-masks || status=1; \
+	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(REVB_FLOW_DIR)/6_final.v \
+	  DEF=$(REVB_FLOW_DIR)/6_final.def SCAN_ORDER_FILE=$(REVB_FLOW_DIR)/4_cts_scan_chains.json \
+	  CHECKS_DIR=build/checks/revb || status=1; \
+	$(MAKE) early-abort monitor-fault test-bench-params || status=1; \
 	exit $$status
 
 clean-flow:

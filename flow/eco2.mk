@@ -75,10 +75,10 @@ $(ECO2_EQUIV_DIR)/pass: $(ECO2_EQUIV_DIR)/equivalence.stamp
 eco2-equivalence: $(ECO2_EQUIV_DIR)/pass
 
 # ----------------------------------------------------------------------------
-# Sign-off and views
+# Sign-off configuration
 # ----------------------------------------------------------------------------
+# make signoff leaves this build out, so its sign-off runs by hand.
 ECO2_SIGNOFF_CONFIG = signoff/siskin_acq_eco2.toml
-signoff: eco2
 
 .PHONY: eco2-sources eco2-synth eco2-equivalence
 
