@@ -57,7 +57,7 @@ FORCE:
 # ============================================================================
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || ($(PYTHON) scripts/rtl_files.py; exit 1)
-	@$(STAMP) $@ $(RTL_FILES) constraints tools/synth.tcl -- \
+	@$(STAMP) $@ $(RTL_FILES) constraints tools/synth.tcl $(LAYER_RC_FILE) -- \
 	  $(SLOW_LIB_FILES) $(QUOTED_DONT_USE) $(CLOCK_GATE_CELL) $(TIE_HI_CELL) $(TIE_LO_CELL)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
@@ -87,7 +87,7 @@ unit-counts: $(UNIT_DIR)/unit_cells.txt
 $(LAYOUT_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) constraints flow/load.tcl flow/floorplan.tcl \
 	  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/port_registers.tcl \
-	  flow/checks.tcl -- \
+	  flow/checks.tcl $(LAYER_RC_FILE) -- \
 	  $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_WALL) $(MACRO_CODE) $(PORT_REGION_WIDTH) \
 	  $(MACRO_CHANNEL) $(MACRO_CHANNEL_MOUTH) $(MACRO_BACK_GAP) $(MACRO_EAST_AREA) $(MACRO_HALO) $(TAP_DISTANCE) \
 	  $(WEST_PINS) $(EAST_PINS) $(PIN_LAYERS) $(SUPPLY_PIN_LAYER) $(SLOW_LIB_FILES)
@@ -187,7 +187,8 @@ CELL_GDS            = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v
 
 $(LAYOUT_DIR)/6_final.stamp: $(ROUTED_DB) FORCE
 	@$(STAMP) $@ $(ROUTED_DB) constraints flow/load.tcl flow/final.tcl flow/reports.tcl \
-	  flow/checks.tcl $(LAYOUT_HOOKS) -- $(ROUTED_SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) $(FILL_CELLS)
+	  flow/checks.tcl $(LAYOUT_HOOKS) $(RCX_RULES_FILE) -- $(ROUTED_SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) \
+	  $(FILL_CELLS)
 
 $(FINAL_DB): $(LAYOUT_DIR)/6_final.stamp $(ROUTED_DB)
 	$(call run_layout,6_final,flow/final.tcl,BOTH_CORNERS=1 CLOCK_TREE_BUILT=1)
@@ -274,11 +275,12 @@ worst-paths: $(FINAL_DB)
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# All three builds are judged, the frozen one, the kit 1.1 ECO on it and the
-# functional ECO on that, one whole sign-off at a time. Eight jobs peaked at
-# about 25 GB at this size (run r07). SIGNOFF_FLAGS=--release applies the
-# release bars and compares the main figures with runs/signoff.csv. --record
-# rewrites that file and must run without --release (run r12).
+# Three builds are judged, the frozen one, the kit 1.1 ECO on it and
+# revision B, one whole sign-off at a time. Eight jobs peaked at about 25 GB
+# at this size (run r07). SIGNOFF_FLAGS=--release applies the release bars
+# and compares the main figures with runs/signoff.csv. --record rewrites that
+# file and must run without --release (run r12). The functional ECO's
+# targets (eco2, eco2-masks, handoff-eco2) still run by hand.
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_FLAGS       ?=
 
@@ -286,13 +288,14 @@ signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO_DIR)/6_eco.v DEF=$(ECO_DEF) \
 	  CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO2_DIR)/6_eco2.v DEF=$(ECO2_DIR)/6_eco2.def \
-	  CHECKS_DIR=build/checks/eco2 || status=1; \
-	$(MAKE) early-abort monitor-fault test-bench-params eco2-masks || status=1; \
+	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(REVB_FLOW_DIR)/6_final.v \
+	  DEF=$(REVB_FLOW_DIR)/6_final.def SCAN_ORDER_FILE=$(REVB_FLOW_DIR)/4_cts_scan_chains.json \
+	  CHECKS_DIR=build/checks/revb || status=1; \
+	$(MAKE) early-abort monitor-fault test-bench-params || status=1; \
 	exit $$status
 
 clean-flow:
