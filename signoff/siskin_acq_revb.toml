@@ -66,8 +66,28 @@ command = "python3 scripts/banned_cells.py build/revb/flow/6_final.def"
 says    = "banned           1"
 needs   = ["build/revb/flow/6_final.def"]
 
-# The three mends of revision B (the request parsed in the cycle after its
-# transfer, the flush that waits for the write side's reset, the one
-# registered read-side reset) each need a fault of their own: a copy of
-# build/revb/src/rtl without that mend, which the bench must fail. Their
-# entries are not written yet, so no fault stands here for them.
+# Without the sequencer's mend, a request behind two responses waits in the
+# input register, and the early-ABORT run must fail.
+[[fault]]
+name  = "late_request"
+build = "sed -i -e 's/beat_valid_q <= s_axis_tvalid & tready_q;/beat_valid_q <= (s_axis_tvalid \\& tready_q) | (beat_valid_q \\& (|queue_count_q));/' -e 's/assign parse  = beat_valid_q;/assign parse  = beat_valid_q \\& ~(|queue_count_q);/' build/revb/src/rtl/acq_seq.sv"
+fails = "bench"
+needs = ["build/revb/src/rtl/acq_seq.sv"]
+
+# Without the arming mend, a capture arms into a front end still in reset,
+# and the early-ABORT run must fail.
+[[fault]]
+name  = "arming_in_reset"
+build = "sed -i -e 's/assign fe_run_n = write_rst_n;/assign fe_run_n = fe_rst_n_q \\& write_rst_n;/' -e 's/ & fifo_empty & write_ready;/ \\& fifo_empty;/' -e 's/assign flushed        = flushed_q & read_run_q;/assign flushed        = flushed_q;/' build/revb/src/rtl/acq_capture.sv"
+fails = "bench"
+needs = ["build/revb/src/rtl/acq_capture.sv"]
+
+# Without the registered read-side reset, the capture's end and its error
+# take the reset's fall in two registers. Held one edge late in error_q, the
+# fall must hang the split-reset top.
+[[fault]]
+name    = "split_reset"
+build   = "sed -i 's/assign fifo_lost  = capture_q & ~read_run_q;/assign fifo_lost  = capture_q \\& ~read_rst_n;/' build/revb/src/rtl/acq_capture.sv"
+command = "python3 scripts/fe_reset_split.py --design build/revb/src/design.json --held error_q --platform $FLOW_HOME/platforms/asap7 --simulate tools/simulate.sh --out build/revb/checks/fault_split"
+says    = "capture error: no response within"
+needs   = ["build/revb/src/rtl/acq_capture.sv"]
