@@ -256,6 +256,11 @@ ci:
 	$(MAKE) early-abort
 	$(MAKE) monitor-fault
 	$(MAKE) test-bench-params
+	$(MAKE) revb-sources
+	signoff run $(REVB_SIGNOFF_CONFIG) --only design,bench --out $(FLOW_DIR)/signoff_ci_revb -j $(NUM_CORES)
+	$(MAKE) revb-mends
+	$(MAKE) revb-unmended
+	$(MAKE) fe-reset-split
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/handoff/test_compare_views.py
 
 # ============================================================================
@@ -295,7 +300,7 @@ signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(REVB_FLOW_DIR)/6_final.v \
 	  DEF=$(REVB_FLOW_DIR)/6_final.def SCAN_ORDER_FILE=$(REVB_FLOW_DIR)/4_cts_scan_chains.json \
 	  CHECKS_DIR=build/checks/revb || status=1; \
-	$(MAKE) early-abort monitor-fault test-bench-params || status=1; \
+	$(MAKE) early-abort monitor-fault test-bench-params revb-mends revb-unmended fe-reset-split || status=1; \
 	exit $$status
 
 clean-flow:
