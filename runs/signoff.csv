@@ -48,3 +48,18 @@ siskin_acq_eco2,setup_slack_ns,0.030273
 siskin_acq_eco2,synth_cells,96301
 siskin_acq_eco2,timed_endpoints,69319
 siskin_acq_eco2,wire_length_um,1.3403e+06
+siskin_acq_revb,bench_bin_lane_cycles,50752
+siskin_acq_revb,bench_corr_latency_cycles,13
+siskin_acq_revb,cell_area_um2,16790.7
+siskin_acq_revb,core_area_um2,85517.6
+siskin_acq_revb,die_area_um2,88686.1
+siskin_acq_revb,excepted_endpoints,1114
+siskin_acq_revb,exceptions,12
+siskin_acq_revb,hold_slack_ns,0.013434
+siskin_acq_revb,max_delays_ns,0.943
+siskin_acq_revb,period_ns,0.943
+siskin_acq_revb,power_mw,83.0658
+siskin_acq_revb,setup_slack_ns,0.021563
+siskin_acq_revb,synth_cells,99716
+siskin_acq_revb,timed_endpoints,69324
+siskin_acq_revb,wire_length_um,1.40003e+06
