@@ -18,15 +18,17 @@ at 65.536 MHz (15.258 ns), asynchronous to it. Function, ports and packets
 are given in *Siskin-ACQ interface*, and floorplan and clocking in
 *Siskin-ACQ specification*, sections 2 and 11.
 
-Two builds are delivered. The frozen build is the routed layout of run r10
+Four builds are delivered. The frozen build is the routed layout of run r10
 with the views of kit release 1.0. Its own reports give +30.1 ps setup at SS
 and +12.5 ps hold in the flow's constraints. The ECO build is the same
 layout brought to kit release 1.1 (runs r11 and r12, section 10) and carries that
 release's Liberty and extraction. Both builds are signed off at release 1.0
 (run r13). Release 1.1 adds the functional ECO build, which mends the
 overflow flag of an early ABORT in metal (section 11), and signs off all
-three builds again (run r16). Figures in sections 2 to 9 are the frozen
-build's unless they name the ECO build. Figures taken from the views name
+three builds again (run r16). Revision B, a new layout of the mended RTL
+on kit release 1.1 with three further mends, is the build to integrate
+(section 12, run r20). Figures in sections 2 to 9 are the frozen build's
+unless they name another build. Figures taken from the views name
 them, and other figures name the sign-off run. A figure that rests on the
 SRAMs' Liberty view, which exists for the typical corner only, is marked as
 an estimate.
@@ -542,8 +544,8 @@ by about 27 ps at SS.
 
 The functional ECO build (release 1.1) mends the overflow flag of an early
 ABORT in the kit release 1.1 build, by spare gates rewired in metal
-(specification, section 14). It is the build to integrate from release 1.1
-on. Its whole sign-off passed and wrote its record in run r15, and release
+(specification, section 14). It was the build to integrate from release
+1.1 until revision B (section 12). Its whole sign-off passed and wrote its record in run r15, and release
 1.1 judged it again with the other two builds on the released commit (run
 r16). The frozen build and the kit release 1.1 build
 stay as released, and both still report the previous capture's flag after
@@ -628,3 +630,78 @@ Figure at SS (ps)                    ECO             Functional ECO
 
 A top already timed with the ECO build's views keeps its timing, and takes
 the new GDS, netlist and SPEF.
+
+12 Revision B
+=============
+
+Revision B is a new layout of the mended RTL on kit release 1.1
+(*Siskin-ACQ specification*, section 15), and it is the build to integrate.
+It carries the functional ECO's fix of the early-ABORT flag and three
+further mends that the earlier builds lack. Its whole sign-off passed and
+wrote its record in run r20. The three earlier builds stay as released,
+and each keeps the faults below.
+
+12.1 Behaviour at the ports
+---------------------------
+
+*Siskin-ACQ interface* gives revision B's behaviour. The table below lists
+where the earlier builds differ from it.
+
+=========================================  ==================================  ==================================
+Case                                       Revision B                          Earlier builds
+=========================================  ==================================  ==================================
+CODE_LOAD, CONFIG or START right behind    refused BUSY                        served after the RESULT and the
+an ABORT that stops an acquisition                                             ACK have left, late by at least
+                                                                               five cycles
+START after a short ``fe_rst_n`` pulse,    every byte from the eighth          the next START can arm late and
+an early ABORT, then START                 ``fe_clk`` edge on is captured      lose bytes
+START while ``fe_rst_n`` is low            arms once the front end is out of   capture error when ``fe_rst_n``
+                                           reset, captured as usual            rises in *t*\ :sub:`s` + 2 or later
+Front-end reset falling in *t*\ :sub:`s`   captured as usual                   capture error
+Front-end reset during a capture           capture-error RESULT header three   two cycles after; a fall taken at
+                                           cycles after the fall, always       different edges can leave the
+                                                                               acquisition in CAPTURE for good
+ABORT before the capture takes a byte,     flags 0x02                          0x0A in the frozen and kit
+after a capture with overflow                                                  release 1.1 builds
+=========================================  ==================================  ==================================
+
+Revision B arms a capture at most 97 cycles after its START, and at most 37
+cycles after a reset rises (interface, section 4.1). A host that sends a
+START at once after a reset sees phase CAPTURE for that long before bytes
+are taken, with the eighth-edge deadline unchanged. Every other field, the
+response order and the handshake timing are those of the functional ECO
+build.
+
+12.2 Layout and masks
+---------------------
+
+The floorplan, macro wall, pins, pin order, grid, scan chains and outline
+are made by the same scripts and settings as the frozen build's, so the
+abstract keeps its size, pins and edges. The block holds 119,885 placed
+logic instances, 8.6% of them SLVT, at 49.7% utilization without fill, and
+meets setup at SS by +21.6 ps and hold at FF by +13.4 ps in mode func with
+the kit release 1.1 views (run r20). Every mask is new.
+
+12.3 Views
+----------
+
+``make handoff-revb`` writes the views into ``build/handoff/revb`` from
+stage ``6_final`` of ``build/revb/flow``, with the kit release 1.1 Liberty,
+each corner in a session of its own, and its check passed on them (run
+r20). The set has the files of section 9. The timing differs from the ECO
+build's, since the clock tree and every path are new, so a top timed with
+the earlier views must be timed again with these. The table below gives
+the figures at SS that section 10.3 lists for the ECO build.
+
+===================================  ==============  ==============
+Figure at SS (ps)                    ECO             Revision B
+===================================  ==============  ==============
+``clk`` latency (est.)               446.6 to 528.4  468.9 to 548.4
+``fe_clk`` latency                   197.0 to 205.6  93.8 to 108.6
+``m_axis_tvalid`` clock-to-output    756.2           771.4
+``scan_out[0]`` clock-to-output      693.4           750.6
+``s_axis_tvalid`` setup              -124.6          -193.9
+``s_axis_tvalid`` hold               262.7           318.0
+``fe_data[0]`` setup                 -70.1           8.8
+===================================  ==============  ==============
+

@@ -835,8 +835,114 @@ in IDLE, which the early-ABORT run makes by an ABORT right behind a STATUS
 with the response stream held (test plan, section 6.2). Run r14, before that
 case, failed on the fault; run r15 passed every check.
 
-15 Limitations
-===============
+15 Revision B
+=============
+
+15.1 The change
+---------------
+
+Revision B is a new layout of the mended RTL and the build to integrate.
+Its RTL is the frozen RTL with the functional ECO's fix (section 14.1) and
+three further mends, given in the table below, which no metal-only change
+can carry, since the spare rows hold no flip-flop for the new register. The
+frozen build and the kit release 1.1 build keep the frozen
+RTL, and the functional ECO build keeps the RTL of section 14.
+
+=====================  =============================  ===========================================
+Unit                   Released RTL                   Revision B
+=====================  =============================  ===========================================
+``acq_seq``            a beat that transfers as two   every beat is parsed in the cycle after it
+                       responses become ready waits   transfers, so a request right behind an
+                       in the input register until    ABORT that stops an acquisition meets the
+                       the queue is empty             owed RESULT and is refused BUSY
+``acq_capture``        a flush ends when the FIFO is  a flush also waits for ``write_ready``, and
+                       empty and the arm level and    its output for ``read_run_q``; the front
+                       its acknowledgement are low    end's arm synchronizer and acknowledgement
+                                                      are held by the write side's FIFO reset
+                                                      alone
+``acq_capture``        the read side's FIFO reset     one register, ``read_run_q``, takes that
+                       feeds the capture's end, its   reset, and everything else follows it
+                       error, the arm level and the
+                       read pointer directly
+=====================  =============================  ===========================================
+
+In the released RTL a START behind such an ABORT was served only after the
+RESULT and the ACK had left, late by five cycles with reuse and by as long
+as the response stream was held without it. A capture could arm while the
+front end was still in reset, so an ABORT's arming round trip grew by the
+reset's release and a START right behind it missed the eighth edge. A
+front-end reset whose fall reached the capture's end and its error at
+different edges left the acquisition in CAPTURE. The queue still needs two
+entries: ``s_axis_tready`` is high only in a cycle that begins with no
+response held and falls after any cycle that makes one, and from such a
+cycle on at most two replies and one RESULT become ready before it falls.
+
+The RTL change is the patch ``revb/rtl_fix.patch``, applied after
+``eco/rtl_fix.patch``. The bench checks revision B's interface where it
+differs, built with the define ``ACQ_REVB``, and adds the early-ABORT run,
+which carries the cases of the three mends (test plan, section 7).
+
+15.2 Layout
+-----------
+
+The layout runs the frozen build's stages and scripts with their settings
+on the mended RTL: floorplan, macro wall, pins, grid, scan, spares, clock
+tree, routing and fill are made the same way, and only the kit changes.
+Synthesis, placement, the tree, routing and extraction read kit release
+1.1 (section 13.1), its Liberty at every corner, its layer RC and its
+extraction rules. Every mask is new. The table below compares the result
+with the frozen layout (runs r10 and r20).
+
+=============================  =====================  =====================
+Figure                         Frozen build           Revision B
+=============================  =====================  =====================
+Synthesized cells              96,794                 99,716
+Placed logic instances         112,518                119,885
+Hold buffers                   6,190                  8,447
+Utilization without fill       48.9%                  49.7%
+SLVT share of logic cells      10.0%                  8.6%
+Setup at SS, hold at FF        +36.7 and +11.7 ps     +21.6 and +13.4 ps
+Worst slew at SS               295.5 ps               314.6 ps
+=============================  =====================  =====================
+
+The frozen build is timed with kit release 1.0 and revision B with 1.1,
+whose wire capacitance is higher.
+
+15.3 Stages
+-----------
+
+Revision B runs as the stages below.
+
+======================  ======================================================
+Target                  Work
+======================  ======================================================
+``revb-sources``        patched copies of the RTL and bench
+``revb``                synthesis to filled GDS on kit release 1.1, in
+                        ``build/revb/flow``, with a banned-cell count
+``revb-equivalence``    the stitched netlist against the mended RTL
+``revb-mends``          the early-ABORT run with the revision B bench, which
+                        must fail on the RTL of section 14 on the new cases
+                        alone and pass on revision B
+``revb-unmended``       one mend taken out of a copy at a time, each failing
+                        its own cases
+``fe-reset-split``      the split-reset top (test plan, section 7.4)
+``handoff-revb``        the integration views in ``build/handoff/revb``
+======================  ======================================================
+
+15.4 Sign-off
+-------------
+
+Revision B has its own configuration, ``siskin_acq_revb``. It includes the
+same locked limits and the kit release 1.1 corners. Its design and bench are
+the patched copies, and it has no frozen table. Five faults must be caught:
+a planted SLVT flip-flop, the early-ABORT clear dropped, and each of the
+three mends taken out. ``make signoff`` judges the frozen build, the kit
+release 1.1 build and revision B. The functional ECO's stages and its
+configuration stay in the tree and run by hand, outside ``make signoff``
+and ``make ci``.
+
+16 Limitations
+==============
 
 A single 4 ms snapshot can straddle a transition of the pilot's secondary
 code, which splits the correlation and lowers the peak by up to the full

@@ -782,3 +782,10 @@ The points below were found while the cases of revision B were written.
   follow ``read_run_q`` in revision B, and it runs only on the RTL.
 * The third edit of the arming mend alone is caught by the review run
   only, not by the early-ABORT run that ``make revb-unmended`` runs.
+* Mutant 99 (``u_capture.rst_n_q`` stuck at 1), which the review run's
+  reset pulses catch on the functional ECO build, survives on revision B
+  (run r20). A core reset also clears the read side's FIFO reset, and
+  ``read_run_q`` then ends any capture that the mutant leaves running and
+  drops its arm level while the sequencer is still in its own reset, so
+  no output may differ. This is an argument, not a proof, and no case
+  kills it.

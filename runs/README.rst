@@ -203,13 +203,23 @@ and fill.
      - 0
      - 16,103
      - `r19 <r19_release.rst>`_
+   * - r20
+     - revision B: new layout of the mended RTL, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +13.4
+     - 838
+     - 0
+     - 16,791
+     - `r20 <r20_revb_signoff.rst>`_
 
 2 Pictures
 ==========
 
 ``siskin_acq_routed.png`` shows the routed layout of the frozen build (run
-r10), ``siskin_acq_eco_routed.png`` that of the ECO build (run r12) and
-``siskin_acq_eco2_routed.png`` that of the functional ECO build (run r14).
+r10), ``siskin_acq_eco_routed.png`` that of the ECO build (run r12),
+``siskin_acq_eco2_routed.png`` that of the functional ECO build (run r14)
+and ``siskin_acq_revb_routed.png`` that of revision B (run r20).
 They are the pictures that ``make final`` and ``make eco`` draw
 (``flow/picture.tcl``), reduced to 1,200 pixels and 64 colours with
 ImageMagick (``convert -resize 1200x -colors 64``) to keep them small.

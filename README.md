@@ -7,58 +7,67 @@ memory-based radix-4 FFT engine, refines the best cell with 27 time-domain
 correlators, and returns the result over 64-bit AXI4-Stream. The block
 `siskin_acq` is flat, on ASAP7 at 1.06 GHz, with ten SRAM macros.
 
-![Routed layout of run r10](runs/siskin_acq_routed.png)
+![Routed layout of revision B, run r20](runs/siskin_acq_revb_routed.png)
 
-**Release 1.2.** All three builds are signed off with the bench of release
-1.2. `make signoff SIGNOFF_FLAGS=--release`, from a clean checkout of commit
-2279d1e with the locked limits beside it, an empty build folder and an
-empty `HOME`, rebuilt the frozen layout from RTL to GDS, the kit release 1.1
-ECO on it and the functional ECO on that, and gave SIGNOFF PASS at
-`siskin_acq`, `siskin_acq_eco` and `siskin_acq_eco2` with the release bars.
-Every own check passed (run r19, 16 minutes to build and 239 to judge).
+**Revision B is the build to integrate.** It is a new layout, on kit
+release 1.1, of the RTL with the functional ECO's fix and three further
+mends: a request right behind an ABORT that stops an acquisition is refused
+BUSY instead of being served late, a capture arms only once the front end
+has left its reset, and the read side's FIFO reset reaches the capture
+control through one register, so a front-end reset always ends a capture
+with exactly one capture error. On a clean checkout of commit 528a475 with
+the locked limits beside it, an empty build folder and an empty `HOME`,
+`make revb` built the layout from RTL to GDS in 4 minutes and `signoff run
+signoff/siskin_acq_revb.toml -j 8 --record` gave SIGNOFF PASS
+`siskin_acq_revb` in 46 (run r20). Every own check of revision B passed
+there. The three released builds keep the RTL, layouts and verdicts of
+release 1.2 (run r19), and each keeps the faults listed under *What is
+closed and what is open*.
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/README.rst` lists the runs).
-All three columns come from run r19, the release run of release 1.2, unless
-a cell names another run; every layout figure equals that of run r16. The frozen build is timed with kit release 1.0,
-the two ECO builds with kit release 1.1 (raised wire capacitance, banned
-cells). The functional ECO build mends the early-ABORT overflow flag by
-spare gates rewired in metal.
+The first three columns come from run r19, the release run of release 1.2,
+unless a cell names another run, and revision B's from run r20. The frozen
+build is timed with kit release 1.0, the other three with kit release 1.1
+(raised wire capacitance, banned cells). The functional ECO build mends the
+early-ABORT overflow flag by spare gates rewired in metal, and revision B
+carries that fix and three more in a new layout.
 
-| Target | Limit | Frozen build | ECO build | Functional ECO build |
-|---|---|---|---|---|
-| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks |
-| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps | +30.3 / +162.2 / +217.3 ps |
-| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps | +36.5 / +21.6 / +11.9 ps |
-| Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps | +414.8 and +11.9 ps |
-| Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF | 299.2 ps, 12.3 fF |
-| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps | 29.0 ps, 17.9 ps |
-| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% | 1.30%, 1.17% |
-| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
-| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts |
-| Cycles per bin times LANES | at most 54,000 | 50,752 | 50,752 | 50,752 |
-| Correlator result after the last snapshot read | at most 13 cycles | 13 | 13 | 13 |
-| SLVT share of cells | at most 35% | 10.0% routed | 10.0% | 10.0% |
-| Utilization without fill | 50% | 48.9% | 48.9% | 48.9% |
-| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | unchanged | unchanged |
-| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | 112,524 | 112,524 |
-| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same | 12 of 12 on RTL, 24 of 24 on the netlists |
-| Early ABORT after a capture with overflow: flags 0x02 | interface, section 3.2 | 71 misses (`make early-abort`) | the same RTL | passes |
-| Line and branch coverage | at least 90% | 99.4% and 98.9% | the same | 99.4% and 98.9% |
-| Core reset pulses between two clock edges, after START and in every phase | interface, section 6 | pass on RTL and on both netlists | pass | pass |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same | 28 of 30 and 19 of 20 (mutant 99 caught) |
-| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) | 82.7 mW, 58.2 mW (estimate) |
-| Banned cells of kit release 1.1 | none in the ECO builds | 0 | 0 | 0 |
-| Cells added, removed and moved by the ECO | at most 4,500 (4%); 0 for the functional ECO | | 6 added, 0 removed, 0 moved (1 swapped in place) | 0, 0 and 0 (15 spare gates rewired, 28 nets rerouted) |
-| Frozen items: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | 0 changes | 0 changes, base layers and V7 to M9 too |
-| Faults of its own configuration caught | all | none listed | 1 of 1 | 2 of 2 |
+| Target | Limit | Frozen build | ECO build | Functional ECO build | Revision B |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, release bars | PASS, 31 checks, release bars | PASS, 31 checks, release bars | PASS, 29 checks (r20, with `--record`) |
+| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps | +30.3 / +162.2 / +217.3 ps | +21.6 / +162.9 / +231.9 ps |
+| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps | +36.5 / +21.6 / +11.9 ps | +31.8 / +21.6 / +13.4 ps |
+| Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps | +414.8 and +11.9 ps | +451.8 and +13.4 ps |
+| Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF | 299.2 ps, 12.3 fF | 314.6 ps, 9.2 fF |
+| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps | 29.0 ps, 17.9 ps | 27.2 ps, 17.1 ps |
+| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% | 1.30%, 1.17% | 1.30%, 1.17% |
+| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
+| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts |
+| Cycles per bin times LANES | at most 54,000 | 50,752 | 50,752 | 50,752 | 50,752 |
+| Correlator result after the last snapshot read | at most 13 cycles | 13 | 13 | 13 | 13 |
+| SLVT share of cells | at most 35% | 10.0% routed | 10.0% | 10.0% | 8.6% |
+| Utilization without fill | 50% | 48.9% | 48.9% | 48.9% | 49.7% |
+| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | unchanged | unchanged | the same |
+| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | 112,524 | 112,524 | 99,716 synthesized, 119,885 routed |
+| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same | 12 of 12 on RTL, 24 of 24 on the netlists | 12 of 12, 24 of 24 |
+| Early ABORT after a capture with overflow: flags 0x02 | interface, section 3.2 | 71 misses (`make early-abort`) | the same RTL | passes | passes |
+| Request right behind an ABORT refused BUSY, arming after a front-end reset and an early ABORT, one capture error for a split reset | interface, sections 2, 4.1, 5 and 6 | not met (frozen RTL) | not met | not met (20 misses in `make revb-mends`, hang in `make fe-reset-split`) | passes (`make revb-mends`, `revb-unmended`, `fe-reset-split`) |
+| Line and branch coverage | at least 90% | 99.4% and 98.9% | the same | 99.4% and 98.9% | 99.4% and 98.9% |
+| Core reset pulses between two clock edges, after START and in every phase | interface, section 6 | pass on RTL and on both netlists | pass | pass | pass |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same | 28 of 30 and 19 of 20 (mutant 99 caught) | 28 of 30 and 19 of 20 (mutant 99 survives) |
+| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) | 82.7 mW, 58.2 mW (estimate) | 83.1 mW, 58.2 mW (estimate) |
+| Banned cells of kit release 1.1 | none in the kit release 1.1 builds | 0 | 0 | 0 | 0 |
+| Cells added, removed and moved by the ECO | at most 4,500 (4%); 0 for the functional ECO | | 6 added, 0 removed, 0 moved (1 swapped in place) | 0, 0 and 0 (15 spare gates rewired, 28 nets rerouted) | new layout |
+| Frozen items: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | 0 changes | 0 changes, base layers and V7 to M9 too | new layout, same outline and pin edges |
+| Faults of its own configuration caught | all | none listed | 1 of 1 | 2 of 2 | 5 of 5 |
 
 The memories have a typical timing view only, so every path through them,
-their power and the IR drop are estimates. The functional ECO build's
-sign-off proves its netlist against the mended RTL's synthesized netlist;
-the frozen and the ECO build keep the frozen function, early-ABORT flag
-included.
+their power and the IR drop are estimates. The functional ECO build's and
+revision B's sign-offs prove their netlists against the mended RTL's
+synthesized netlist; the frozen and the ECO build keep the frozen function,
+early-ABORT flag included.
 
 ## Release 1.2
 
@@ -223,12 +232,14 @@ Closed in this checkout: the specification (`doc/plan.rst`,
 (`doc/design_review.rst`), the test plan (`doc/test_plan.rst`), the
 bit-exact model, the RTL, the self-checking bench with eleven runs and the
 functional ECO's twelfth, sized by the lane count and the correlator's
-samples per cycle, constraints for modes func and shift, the flow
-from RTL to a filled, routed GDS, kit release 1.1 built by script, the ECO
-stage, the functional ECO stage, the whole sign-off of all three builds
-with the release bars from one clean checkout (r19), the hand-off views of
-the three builds and the integration notes (`doc/integration.rst`). The
-signoff pending list is empty.
+samples per cycle and checking revision B's interface under `ACQ_REVB`,
+constraints for modes func and shift, the flow from RTL to a filled, routed
+GDS, kit release 1.1 built by script, the ECO stage, the functional ECO
+stage, revision B's layout on kit release 1.1, the whole sign-off of the
+three released builds with the release bars from one clean checkout (r19)
+and of revision B from another (r20), the hand-off views of all four
+builds and the integration notes (`doc/integration.rst`). The signoff
+pending list is empty.
 
 Work of the last passes, each in a run record:
 
@@ -257,6 +268,14 @@ Work of the last passes, each in a run record:
   and the correlator's samples per cycle. Every build passes it on its RTL
   and netlists, and every other log is unchanged (r18); release 1.2 judged
   the three builds with it (r19).
+- Revision B mends a request served late behind an ABORT, a capture armed
+  into a front end still in reset, and a front-end reset that the capture
+  unit took at two edges (`revb/rtl_fix.patch`, specification section 15).
+  Its tests fail on the functional ECO build's RTL and pass on revision B
+  (`make revb-mends`, `revb-unmended`, `fe-reset-split`; test plan,
+  section 7), and its whole sign-off passed (r20). The interface now states
+  the arming bound, the boundary of a front-end reset against START and
+  the outcome of a request right behind an ABORT.
 
 Open:
 
@@ -266,6 +285,27 @@ Open:
   6), flags 0x0A where the interface gives 0x02. The run `test=early_abort`
   fails on their RTL with 71 flag misses (`make early-abort`). A host on
   either build should ignore bit 3 of an aborted RESULT.
+- The frozen build, the kit release 1.1 ECO build and the functional ECO
+  build keep the three faults that revision B mends (integration notes,
+  section 12.1): a CODE_LOAD, CONFIG or START right behind an ABORT that
+  stops an acquisition is served late, a START after a short front-end
+  reset and an early ABORT can lose its first bytes, and a front-end reset
+  taken at two edges by the capture unit can leave an acquisition in
+  CAPTURE until an ABORT or a core reset. `make revb-mends` shows the first
+  two on the functional ECO build's RTL (20 misses) and `make
+  fe-reset-split` the third.
+- The functional ECO's stages (`make eco2`, `eco2-masks`,
+  `eco2-equivalence`, `handoff-eco2`, `handoff-compare`), its spare map and
+  its configuration `signoff/siskin_acq_eco2.toml` stay in the tree, outside
+  `make signoff` and `make ci`, and run by hand at this commit. Release 1.2,
+  commit 2279d1e, is the last whose sign-off judged them (r19).
+- Revision B: its arming bound of 97 cycles after a START lies 0.08 cycles
+  inside the eighth-edge deadline, and the worst measured case (94 cycles)
+  comes from a probe of the RTL that no run repeats. Its worst slew is 5.4
+  ps inside the limit. Mutant 99 survives on it, by an argument of no
+  output difference that is not proven (test plan, section 7.8). Its
+  sign-off ran with `--record`, not with the release bars. The other
+  weaknesses of its cases are listed in the test plan, section 7.8.
 - Weaknesses of the bench found while the reset pulses were added (test
   plan, section 6.5): the reset run's short core reset meant for
   mid-capture falls while the capture still arms, the phase pulses are
@@ -293,25 +333,31 @@ The sign-off command does not trace scan chains, look for unknown values
 after reset, hold the layout to its floorplan targets, count the cells that
 kit release 1.1 bans, run the early-ABORT run on the frozen RTL, show the
 bench's port monitor failing on faulty RTL, check the bench's derived
-timing, or compare the functional ECO's cells and wires with its start.
-Short scripts of the project do that (`make own-checks`, also run by `make
-signoff`, which runs the scan shift, the layout figures and the banned
-cells on both ECO builds too, then `make early-abort monitor-fault
-test-bench-params eco2-masks`); each is seen to fail on bad inputs in
-`tests/own_checks`, on the frozen RTL for the early-ABORT run, and on a
-wrong table entry for the derived timing.
+timing, compare the functional ECO's cells and wires with its start, run
+revision B's cases on the unmended RTL, or hold a register inside the block
+across a reset's fall. Short scripts of the project do that (`make
+own-checks`, also run by `make signoff`, which runs the scan shift, the
+layout figures and the banned cells on the ECO build and revision B too,
+then `make early-abort monitor-fault test-bench-params revb-mends
+revb-unmended fe-reset-split`); each is seen to fail on bad inputs in
+`tests/own_checks`, on the frozen RTL for the early-ABORT run, on a wrong
+table entry for the derived timing, and on the unmended RTL for revision
+B's cases.
 
-| Check | Target | Result in run r19 |
+| Check | Target | Result |
 |---|---|---|
-| `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk), each build |
+| `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk), each build (r19, r20) |
 | `four-state` | no control output unknown after reset, RTL (review R6) | pass (frozen RTL) |
 | `four-state-netlist` | the same on the synthesized netlist | pass (frozen synthesized netlist) |
-| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0%, each build |
-| `banned-cells` | no cell that kit release 1.1 bans | 0 in each build |
+| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0%, each released build (r19); 49.7%, 3.96:1, pins on their edges, 8.6% on revision B (r20) |
+| `banned-cells` | no cell that kit release 1.1 bans | 0 in each build (r19, r20) |
 | `early-abort` | the early-ABORT run fails on the frozen RTL on flag misses alone and passes on the mended RTL | frozen RTL fails with 71 flag misses and no other line; mended RTL passes |
-| `eco2-masks` | no cell added, removed, moved or resized, no net rewired outside the changed set | pass: 0 added, removed, moved or resized, 28 nets rewired, 0 outside the changed set |
+| `eco2-masks` | no cell added, removed, moved or resized, no net rewired outside the changed set | pass: 0 added, removed, moved or resized, 28 nets rewired, 0 outside the changed set (r19; by hand since revision B) |
 | `monitor-fault` | the port monitor is the first to fail on a copy whose `s_axis_tready` ignores `rst_n`, right at a pulse between two edges, and on a copy whose ABORT sets the capture error flag | the monitor's line is the review run's first fault, right after the first pulse between edges (cycle 879,285); the capture-flag copy, added after the release commit, passes in CI |
 | `test-bench-params` | the bench's derived timing equals a hand-made table for all nine allowed pairs of `ACQ_LANES` and `ACQ_CORR_SAMPLES`, other values are refused, and a two-lane bench fails on the released RTL | 9 of 9 pairs equal the table, LANES = 3 and S = 12 refused, the two-lane bench fails on 9 counter and timing lines alone |
+| `revb-mends` | the early-ABORT run with revision B's bench fails on the functional ECO build's RTL on the eight new cases alone and passes on revision B | 20 lines of 8 cases, no other line; revision B passes (r20) |
+| `revb-unmended` | a copy of revision B without one mend fails the run on that mend's cases alone | without the sequencer's mend 8 lines of 4 cases, without the arming mend 12 lines of 4 cases (r20) |
+| `fe-reset-split` | with `error_q` held one edge across the reset's fall, the functional ECO build's RTL hangs, and revision B gives one capture error with `error_q` or `read_run_q` held | the functional ECO RTL gives no response and STATUS phase 1; revision B passes both (r20) |
 
 `make handoff` checks its own views (pins on their edges, M9 straps, every
 port with arcs, clock latency rising from FF to SS), and `make
@@ -343,7 +389,7 @@ passed, 0 failed).
 | `make cts` | clock trees with the memories on the register tree, scan chains ordered by leaf, repair at SS and FF |
 | `make route` | global route, repair, detailed route |
 | `make final` | repair on extracted wires, fill, DEF, netlist, SPEF, GDS and picture in `build/flow` |
-| `make signoff` | `make final`, `make eco` and `make eco2`, then the whole sign-off of each build and the own checks (`SIGNOFF_FLAGS=--release` applies the release bars and compares the main figures with `runs/signoff.csv`; `--record` renews that file, and the sign-off command takes it only in a run without `--release`) |
+| `make signoff` | `make final`, `make eco` and `make revb`, then the whole sign-off of the frozen build, the ECO build and revision B and the own checks (`SIGNOFF_FLAGS=--release` applies the release bars and compares the main figures with `runs/signoff.csv`; `--record` renews that file, and the sign-off command takes it only in a run without `--release`) |
 | `make own-checks` | scan shift, four-state, layout figures and banned cells on the final layout |
 | `make worst-paths` | the worst setup and hold paths with cell, wire and layer shares |
 | `make kit11` | kit release 1.1 copies in `build/kit11` |
@@ -352,13 +398,17 @@ passed, 0 failed).
 | `make early-abort` | the early-ABORT run failing on the frozen RTL and passing on the mended RTL |
 | `make eco2-bench` | all twelve bench runs on the mended RTL |
 | `make eco2-patch` | the changed registers and the proof of the spare map `eco/spare_map.json` |
-| `make eco2` | the functional ECO on the kit release 1.1 layout in `build/eco2`: spares rewired, changed nets routed alone, views, timing, changed paths |
+| `make eco2` | by hand: the functional ECO on the kit release 1.1 layout in `build/eco2`: spares rewired, changed nets routed alone, views, timing, changed paths |
 | `make eco2-masks` | cells and wires of the functional ECO against its start |
 | `make handoff`, `make handoff-eco`, `make handoff-eco2` | hand-off views of the frozen, the ECO and the functional ECO build in `build/handoff` |
 | `make handoff-compare` | the Liberty models of the ECO and the functional ECO build compared value by value, report in `build/handoff/compare` |
 | `make picture-units` | the placement with each unit in its own colour |
 | `make test-bench-params` | the bench's derived timing for every allowed `ACQ_LANES` and `ACQ_CORR_SAMPLES`, a refused value, and the released RTL failing a two-lane bench |
 | `make monitor-fault` | the port monitor failing first on two faulty RTL copies |
+| `make revb` | revision B from synthesis to filled GDS on kit release 1.1 in `build/revb/flow`; `make revb-synth` to `revb-final` run single stages |
+| `make revb-equivalence` | revision B's stitched netlist against the mended RTL |
+| `make revb-mends`, `make revb-unmended`, `make fe-reset-split` | revision B's cases failing without their mends |
+| `make handoff-revb` | hand-off views of revision B in `build/handoff/revb` |
 | `python3 scripts/compare_bench_logs.py OLD NEW --grows test=review` | the bench logs of two runs compared line by line |
 | `python3 scripts/run_bench.py` | the bench alone |
 
@@ -382,7 +432,8 @@ platform of the installed flow scripts (`$FLOW_HOME`) is the only kit used.
 | `flow/`, `Makefile` | floorplan, grid, scan, placement, clock tree, routing, fill, GDS and their settings |
 | `scripts/` | own checks, bench runner and build helpers |
 | `tools/` | synthesis script, tool hooks and notes |
-| `eco/` | the functional ECO's RTL fix and bench run as patches, and its spare map |
+| `eco/` | the functional ECO's RTL fix as a patch, and its spare map |
+| `revb/` | revision B's three mends as a patch on the functional ECO's |
 | `signoff/` | sign-off configurations of the three builds, locked limits, open items |
 | `doc/` | specification, interface, numerics, review table, test plan, integration notes |
 | `runs/` | run table and run records |
