@@ -675,9 +675,13 @@ build.
 12.2 Layout and masks
 ---------------------
 
-The floorplan, macro wall, pins, pin order, grid, scan chains and outline
-are made by the same scripts and settings as the frozen build's, so the
-abstract keeps its size, pins and edges. The block holds 119,885 placed
+The floorplan, macro wall, pins, grid, scan chains and outline are made by
+the same scripts and settings as the frozen build's, so the die, the
+supply straps and each pin's edge are the frozen build's. The pin placer
+follows the new placement, so the pins' positions, their order along each
+edge and their layers (M4 or M6) differ from section 2.1. Revision B's
+own pin order file gives them, and a top laid out against an earlier build
+must route to them again. The block holds 119,885 placed
 logic instances, 8.6% of them SLVT, at 49.7% utilization without fill, and
 meets setup at SS by +21.6 ps and hold at FF by +13.4 ps in mode func with
 the kit release 1.1 views (run r20). Every mask is new.
