@@ -256,7 +256,7 @@ ci:
 	$(MAKE) early-abort
 	$(MAKE) monitor-fault
 	$(MAKE) test-bench-params
-	$(MAKE) revb-sources
+	$(MAKE) revb-sources $(KIT11_RULES)
 	signoff run $(REVB_SIGNOFF_CONFIG) --only design,bench --out $(FLOW_DIR)/signoff_ci_revb -j $(NUM_CORES)
 	$(MAKE) revb-mends
 	$(MAKE) revb-unmended
