@@ -375,10 +375,12 @@ supply), an equivalence proof of that netlist against the RTL, the early
 sign-off on the placed design, the floorplan and scan check, and the tests of
 the flow's checks and of the own checks, and the early-ABORT run on the
 frozen and the mended RTL, the port monitor's fault, the bench's derived
-timing and the tests of the model comparison. `.ci/run` installs what it
-needs and calls it. On a clean checkout of commit 56ceeb7, with an empty
-`HOME` and beside the release run r19, it took 26 minutes and passed (4
-passed, 0 failed).
+timing, revision B's design and bench checks, its three cases failing
+without their mends (`revb-mends`, `revb-unmended`, `fe-reset-split`) and
+the tests of the model comparison. `.ci/run` installs what it needs and
+calls it. On a clean checkout of commit 99a974b, with an empty `HOME` and
+beside the release run r21, it took 18 minutes and passed (4 passed, 0
+failed).
 
 ## Main targets
 
