@@ -638,8 +638,9 @@ Revision B is a new layout of the mended RTL on kit release 1.1
 (*Siskin-ACQ specification*, section 15), and it is the build to integrate.
 It carries the functional ECO's fix of the early-ABORT flag and three
 further mends that the earlier builds lack. Its whole sign-off passed and
-wrote its record in run r20. The three earlier builds stay as released,
-and each keeps the faults below.
+wrote its record in run r20, and release 1.3 judged it again with the
+frozen and the ECO build, with the release bars (run r21). The three
+earlier builds stay as released, and each keeps the faults below.
 
 12.1 Behaviour at the ports
 ---------------------------

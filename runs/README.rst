@@ -212,6 +212,15 @@ and fill.
      - 0
      - 16,791
      - `r20 <r20_revb_signoff.rst>`_
+   * - r21
+     - release 1.3: frozen, ECO and revision B, SIGNOFF PASS with the release bars
+     - +21.6
+     - 0
+     - +11.7
+     - not run
+     - 0
+     - 16,791
+     - `r21 <r21_release.rst>`_
 
 2 Pictures
 ==========

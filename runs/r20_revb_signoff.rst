@@ -60,7 +60,7 @@ Hold, func, SS / TT / FF             +36.5 / +21.6 /        +31.8 / +21.6 /
                                      +11.9 ps               +13.4 ps
 Setup and hold, shift, worst         +414.8 and +11.9 ps    +451.8 and +13.4 ps
 Worst slew, worst load               299.2 ps, 12.3 fF      314.6 ps, 9.23 fF
-Clock slew, port register skew       29.0 ps, 17.9 ps       27.2 ps, 17.1 ps
+Clock slew, port skew in func        29.0 ps, 17.9 ps       27.2 ps, 13.2 ps
 Static IR drop, VDD and VSS          1.30%, 1.17%           1.30%, 1.17%
 DRC, LVS                             0, 0 opens and shorts  0, 0 opens and shorts
 Synthesized cells                    96,301                 99,716

@@ -15,20 +15,26 @@ mends: a request right behind an ABORT that stops an acquisition is refused
 BUSY instead of being served late, a capture arms only once the front end
 has left its reset, and the read side's FIFO reset reaches the capture
 control through one register, so a front-end reset always ends a capture
-with exactly one capture error. On a clean checkout of commit 528a475 with
-the locked limits beside it, an empty build folder and an empty `HOME`,
-`make revb` built the layout from RTL to GDS in 4 minutes and `signoff run
-signoff/siskin_acq_revb.toml -j 8 --record` gave SIGNOFF PASS
-`siskin_acq_revb` in 46 (run r20). Every own check of revision B passed
-there. The three released builds keep the RTL, layouts and verdicts of
-release 1.2 (run r19), and each keeps the faults listed under *What is
-closed and what is open*.
+with exactly one capture error. Its whole sign-off passed and wrote its
+record in run r20.
+
+**Release 1.3** is commit a04c191. `make signoff SIGNOFF_FLAGS=--release`,
+from a clean checkout of it with the locked limits beside it, an empty
+build folder and an empty `HOME`, rebuilt the frozen layout, the kit
+release 1.1 ECO on it and revision B from RTL to GDS, and gave SIGNOFF PASS
+at `siskin_acq`, `siskin_acq_eco` and `siskin_acq_revb` with the release
+bars. Every own check passed (run r21, 136 minutes). The functional ECO
+build keeps its verdict of release 1.2 (run r19). The three earlier builds
+each keep the faults listed under *What is closed and what is open*.
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/README.rst` lists the runs).
-The first three columns come from run r19, the release run of release 1.2,
-unless a cell names another run, and revision B's from run r20. The frozen
+The frozen, ECO and revision B columns come from run r21, the release run
+of release 1.3, and the functional ECO build's from run r19, the release
+run of release 1.2, unless a cell names another run. Every figure of r21
+equals that of r19 for the frozen and the ECO build and that of r20 for
+revision B. The frozen
 build is timed with kit release 1.0, the other three with kit release 1.1
 (raised wire capacitance, banned cells). The functional ECO build mends the
 early-ABORT overflow flag by spare gates rewired in metal, and revision B
@@ -36,12 +42,12 @@ carries that fix and three more in a new layout.
 
 | Target | Limit | Frozen build | ECO build | Functional ECO build | Revision B |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, release bars | PASS, 31 checks, release bars | PASS, 31 checks, release bars | PASS, 29 checks (r20, with `--record`) |
+| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks (r19) | PASS, 30 checks |
 | Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps | +30.3 / +162.2 / +217.3 ps | +21.6 / +162.9 / +231.9 ps |
 | Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps | +36.5 / +21.6 / +11.9 ps | +31.8 / +21.6 / +13.4 ps |
 | Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps | +414.8 and +11.9 ps | +451.8 and +13.4 ps |
 | Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF | 299.2 ps, 12.3 fF | 314.6 ps, 9.2 fF |
-| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps | 29.0 ps, 17.9 ps | 27.2 ps, 17.1 ps |
+| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps | 29.0 ps, 17.9 ps | 27.2 ps, 13.2 ps |
 | Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% | 1.30%, 1.17% | 1.30%, 1.17% |
 | DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
 | LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts |
@@ -68,6 +74,46 @@ their power and the IR drop are estimates. The functional ECO build's and
 revision B's sign-offs prove their netlists against the mended RTL's
 synthesized netlist; the frozen and the ECO build keep the frozen function,
 early-ABORT flag included.
+
+## Release 1.3
+
+Release 1.3 is commit a04c191. Its figures come from run r21
+(`runs/r21_release.rst`): in a clean checkout of that commit, whose
+`build/` was a fresh link to an empty folder and whose parent held the
+locked limits, with an empty `HOME`, one `make signoff
+SIGNOFF_FLAGS=--release` built the frozen layout, the kit release 1.1 ECO
+and revision B and judged them. The three sign-offs ended with these lines:
+
+    SIGNOFF PASS siskin_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS siskin_acq_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS siskin_acq_revb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check passed in all three, and every main figure lay on its row
+of `runs/signoff.csv`, revision B's from run r20. The own checks passed:
+scan shift, layout figures and banned cells on the three builds, four-state,
+the early-ABORT run, the monitor fault, the bench's derived timing and
+revision B's three cases against the unmended RTL. The commits after
+a04c191 change the documents, the run records and the CI target, which now
+builds the kit release 1.1 copies before it judges revision B.
+
+What changed since release 1.2:
+
+- Revision B (`make revb`, specification section 15) is new and is the
+  build to integrate. It replaces the functional ECO build in `make
+  signoff`; the functional ECO's stages stay in the tree and run by hand.
+- The bench checks revision B's interface under `ACQ_REVB`: the review
+  run's boundaries of a front-end reset against START, and the early-ABORT
+  run's cases of a request right behind an ABORT and of a START after a
+  short front-end reset and an early ABORT (test plan, section 7). Without
+  the define every run's log is as in release 1.2.
+- The interface states revision B's arming, its capture-error boundary, the
+  outcome of a request right behind an ABORT, and outcomes it left open
+  before (when STATUS samples, a stopped `fe_clk`, the clock range without
+  byte loss, the flags of an ended acquisition).
+- The frozen build and the ECO build, their layouts and figures are
+  unchanged. Synthesis and the layout scripts read the kit release 1.1
+  layer RC and extraction rules from `LAYER_RC_FILE` and `RCX_RULES_FILE`
+  when these are set, and the platform's otherwise.
 
 ## Release 1.2
 
@@ -236,8 +282,8 @@ samples per cycle and checking revision B's interface under `ACQ_REVB`,
 constraints for modes func and shift, the flow from RTL to a filled, routed
 GDS, kit release 1.1 built by script, the ECO stage, the functional ECO
 stage, revision B's layout on kit release 1.1, the whole sign-off of the
-three released builds with the release bars from one clean checkout (r19)
-and of revision B from another (r20), the hand-off views of all four
+builds with the release bars from one clean checkout (r19 for release
+1.2, r21 for release 1.3 with revision B), the hand-off views of all four
 builds and the integration notes (`doc/integration.rst`). The signoff
 pending list is empty.
 
@@ -303,8 +349,7 @@ Open:
   inside the eighth-edge deadline, and the worst measured case (94 cycles)
   comes from a probe of the RTL that no run repeats. Its worst slew is 5.4
   ps inside the limit. Mutant 99 survives on it, by an argument of no
-  output difference that is not proven (test plan, section 7.8). Its
-  sign-off ran with `--record`, not with the release bars. The other
+  output difference that is not proven (test plan, section 7.8). The other
   weaknesses of its cases are listed in the test plan, section 7.8.
 - Weaknesses of the bench found while the reset pulses were added (test
   plan, section 6.5): the reset run's short core reset meant for
