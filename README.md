@@ -34,9 +34,8 @@ The frozen, ECO and revision B columns come from run r21, the release run
 of release 1.3, and the functional ECO build's from run r19, the release
 run of release 1.2, unless a cell names another run. Every figure of r21
 equals that of r19 for the frozen and the ECO build and that of r20 for
-revision B. The frozen
-build is timed with kit release 1.0, the other three with kit release 1.1
-(raised wire capacitance, banned cells). The functional ECO build mends the
+revision B. The frozen build is timed with kit release 1.0, the other three
+with kit release 1.1 (raised wire capacitance, banned cells). The functional ECO build mends the
 early-ABORT overflow flag by spare gates rewired in metal, and revision B
 carries that fix and three more in a new layout.
 
