@@ -659,6 +659,8 @@ an early ABORT, then START                 ``fe_clk`` edge on is captured      l
 START while ``fe_rst_n`` is low            arms once the front end is out of   capture error when ``fe_rst_n``
                                            reset, captured as usual            rises in *t*\ :sub:`s` + 2 or later
 Front-end reset falling in *t*\ :sub:`s`   captured as usual                   capture error
+Front-end reset pulse that falls and ends  capture error                       captured as usual
+within *t*\ :sub:`s` + 1
 Front-end reset during a capture           capture-error RESULT header three   two cycles after; a fall taken at
                                            cycles after the fall, always       different edges can leave the
                                                                                acquisition in CAPTURE for good

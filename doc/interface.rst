@@ -73,8 +73,11 @@ capture is armed, which gives 16,384 samples (4 ms at 4.096 Msps). The unit
 accepts a byte in every ``fe_clk`` cycle. Capture is armed in the front-end
 domain no later than the eighth rising edge of ``fe_clk`` after the START
 packet's last beat transfers, so a source that starts sending on that edge or
-later loses no byte. Bytes offered while capture is not armed, while either
-reset is asserted, or after the 8,192nd byte of the capture, are dropped.
+later loses no byte. For a START whose arming waits for a front-end reset
+(section 5), the deadline is the later of that edge and the fifth rising
+edge of ``fe_clk`` after ``fe_rst_n`` rises. Bytes offered while capture is
+not armed, while either reset is asserted, or after the 8,192nd byte of the
+capture, are dropped.
 A byte offered on or before the first rising edge of ``fe_clk`` after that
 transfer never enters the snapshot. This rule and the deadline of the eighth
 edge also hold for a START that follows an ABORT or a front-end reset at once.

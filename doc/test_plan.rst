@@ -715,7 +715,12 @@ transfer finds ``fe_rst_n`` low therefore waits for as long as the reset
 lasts. The eighth-edge deadline of *Siskin-ACQ interface*, section 2, needs
 the arm level up before the seventh ``fe_clk`` edge, which holds for any
 phase while the capture arms by 6 x 15.258 / 0.943 = 97.08 cycles after
-*t*\ :sub:`s`.
+*t*\ :sub:`s`. For a START whose arming waits for a front-end reset, the
+arm level is up at most 38 x 0.943 = 35.8 ns after the rise, the edge that
+closes the 37th cycle after the cycle of the rise. The fourth ``fe_clk``
+edge after the rise comes at least 3 x 15.258 = 45.8 ns after it, so that
+arming meets the deadline of the fifth edge after the rise that section 2
+of the interface gives.
 
 A front-end reset that falls in cycle *n* during a capture gives the
 capture-error RESULT header in cycle *n* + 3 (54 falls at 18 offsets in the
