@@ -75,9 +75,10 @@ domain no later than the eighth rising edge of ``fe_clk`` after the START
 packet's last beat transfers, so a source that starts sending on that edge or
 later loses no byte. For a START whose arming waits for a front-end reset
 (section 5), the deadline is the later of that edge and the fifth rising
-edge of ``fe_clk`` after ``fe_rst_n`` rises. Bytes offered while capture is
-not armed, while either reset is asserted, or after the 8,192nd byte of the
-capture, are dropped.
+edge of ``fe_clk`` after ``fe_rst_n`` rises, while the ``fe_clk`` period is
+at least three ``clk`` periods. Bytes offered while capture is not armed,
+while either reset is asserted, or after the 8,192nd byte of the capture,
+are dropped.
 A byte offered on or before the first rising edge of ``fe_clk`` after that
 transfer never enters the snapshot. This rule and the deadline of the eighth
 edge also hold for a START that follows an ABORT or a front-end reset at once.

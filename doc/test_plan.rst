@@ -715,12 +715,27 @@ transfer finds ``fe_rst_n`` low therefore waits for as long as the reset
 lasts. The eighth-edge deadline of *Siskin-ACQ interface*, section 2, needs
 the arm level up before the seventh ``fe_clk`` edge, which holds for any
 phase while the capture arms by 6 x 15.258 / 0.943 = 97.08 cycles after
-*t*\ :sub:`s`. For a START whose arming waits for a front-end reset, the
-arm level is up at most 38 x 0.943 = 35.8 ns after the rise, the edge that
-closes the 37th cycle after the cycle of the rise. The fourth ``fe_clk``
-edge after the rise comes at least 3 x 15.258 = 45.8 ns after it, so that
-arming meets the deadline of the fifth edge after the rise that section 2
-of the interface gives.
+*t*\ :sub:`s`.
+
+For a START whose arming waits for a front-end reset, let *e*\ :sub:`k` be
+the *k*-th ``fe_clk`` edge after ``fe_rst_n`` rises, *T* the ``clk`` period
+and *T*\ :sub:`fe` the ``fe_clk`` period. The byte offered on *e*\ :sub:`5`
+is written when the arm level is up before *e*\ :sub:`4`, since the arm
+synchronizer's first stage then takes it on *e*\ :sub:`4` and its second
+stage is high from *e*\ :sub:`5`. The write side leaves its reset on
+*e*\ :sub:`2`. The ``write_ready`` synchronizer leaves its own reset with
+``read_run_q`` on the third ``clk`` edge after the rise, and takes the
+write side's released reset on the first ``clk`` edge after both. The arm
+level rises four ``clk`` edges after that one, through the second
+synchronizer stage, the flush register, the start register and the arm
+register. It is therefore up no later than *e*\ :sub:`2` + 5\ *T* and no
+later than 8\ *T* after the rise. As *e*\ :sub:`4` comes
+2\ *T*\ :sub:`fe` after *e*\ :sub:`2` and more than 3\ *T*\ :sub:`fe`
+after the rise, the deadline holds when 2\ *T*\ :sub:`fe` > 5\ *T* and
+3\ *T*\ :sub:`fe` > 8\ *T*. Both hold, each with at least one ``clk``
+period to spare, while *T*\ :sub:`fe` is at least 3\ *T*, the limit that
+section 2 of the interface gives with the deadline of the fifth edge. At
+the rated clocks *T*\ :sub:`fe` is 16.2\ *T*.
 
 A front-end reset that falls in cycle *n* during a capture gives the
 capture-error RESULT header in cycle *n* + 3 (54 falls at 18 offsets in the
