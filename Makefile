@@ -309,6 +309,7 @@ clean-flow:
 include flow/eco.mk
 include flow/eco2.mk
 include flow/revb.mk
+include flow/eco3.mk
 
 .PHONY: all synth unit-counts floorplan place-global place cts route final equivalence check-floorplan \
         test-flow place-ci early ci worst-paths signoff clean-flow run-layout-script
