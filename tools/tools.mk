@@ -20,6 +20,15 @@ define run_synthesis
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 endef
 
+# Logic of a functional ECO, synthesized again against its border times
+# run_cone_synthesis RTL SDC LIBERTY NETLIST
+define run_cone_synthesis
+	$(SYNTH_TOOL) --top eco3_cone $(addprefix --lib ,$(3)) --sdc $(2) --same-polarity --threads $(NUM_CORES) \
+	  $(foreach pattern,$(DONT_USE_CELLS),--dont-use '$(pattern)') -o $(4) $(1) > $(4:.v=.log) 2>&1 \
+	  || (tail -n 30 $(4:.v=.log); exit 1)
+	grep -E "FLOW-040|PROOF-001" $(4:.v=.log)
+endef
+
 # Cell counts of each unit, from a run that keeps the units' borders
 define run_unit_counts
 	SYNTH_DIR=$(UNIT_DIR) SYNTH_KEEP_UNITS="$(UNIT_MODULES)" $(SYNTH_TOOL) tools/synth.tcl \
