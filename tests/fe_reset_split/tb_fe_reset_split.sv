@@ -151,6 +151,17 @@ module tb_fe_reset_split;
   // ==========================================================================
   // Test
   // ==========================================================================
+  // registers named in the RTL, or in a file made for the netlist
+`ifndef GATE_LEVEL
+`define SPLIT_BYTE_COUNT dut.u_capture.byte_count_q
+`ifdef SPLIT_READ_RUN
+`define SPLIT_STATE dut.u_capture.read_run_q
+`else
+`define SPLIT_STATE dut.u_capture.error_q
+`endif
+`define SPLIT_HOLD `SPLIT_STATE
+`endif
+
   initial begin : main
     logic [63:0] header;
     longint      offered;
@@ -173,30 +184,24 @@ module tb_fe_reset_split;
     // capture with a byte on every fe_clk edge
     fe_valid = 1'b1;
     send({OP_START, START_TAG, 48'd0}, 1'b1);
-    wait (dut.u_capture.byte_count_q >= BYTES_FIRST);
+    wait (`SPLIT_BYTE_COUNT >= BYTES_FIRST);
 
     // fe_rst_n falls just ahead of a clk edge, and one register keeps its
     // old value at that edge, as if it had sampled the reset a moment late
     @(posedge clk);
     #(2.0 * CLK_HALF - FALL_LEAD);
     fell = cycle + 1;
-`ifdef SPLIT_READ_RUN
-    held = dut.u_capture.read_run_q;
-    force dut.u_capture.read_run_q = held;
-`elsif SPLIT_NONE
+`ifdef SPLIT_NONE
     held = 1'bx;
 `else
-    held = dut.u_capture.error_q;
-    force dut.u_capture.error_q = held;
+    held = `SPLIT_STATE;
+    force `SPLIT_HOLD = held;
 `endif
     fe_rst_n = 1'b0;
     @(posedge clk);
     #(HOLD_AFTER);
-`ifdef SPLIT_READ_RUN
-    release dut.u_capture.read_run_q;
-`elsif SPLIT_NONE
-`else
-    release dut.u_capture.error_q;
+`ifndef SPLIT_NONE
+    release `SPLIT_HOLD;
 `endif
     $display("FE-RESET-SPLIT fe_rst_n fell %.3f ns before the edge of cycle %0d, register held at %b",
              FALL_LEAD, fell, held);
