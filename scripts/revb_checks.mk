@@ -111,4 +111,34 @@ fe-reset-split: $(ECO2_DESIGN) $(REVB_DESIGN)
 	$(FE_RESET_SPLIT) --design $(REVB_DESIGN) --held read_run_q --out $(FE_RESET_SPLIT_DIR)/revb_read_run_q
 	@echo "the ECO RTL hangs with error_q held, revision B gives the capture error with either register held"
 
-.PHONY: revb-mends revb-unmended fe-reset-split
+# ----------------------------------------------------------------------------
+# Front-end reset split on the mended ECO build's netlists
+# ----------------------------------------------------------------------------
+# The registers are found through each synthesis's register table, which
+# names error_q after the port it drives (u_capture.error). The functional
+# ECO build's synthesized netlist must hang as its RTL does, so the hold is
+# seen to act on a netlist. The routed netlist is read, never built here.
+ECO3_SPLIT_DIR      = $(ECO3_DIR)/fe_reset_split
+ECO3_ROUTED_NETLIST = $(ECO3_DIR)/6_eco3.v
+ECO2_SPLIT          = $(FE_RESET_SPLIT) --netlist $(ECO2_SYNTH) --registers $(ECO2_SYNTH_DIR)/synth_registers.tsv
+ECO3_SPLIT_TABLE    = --registers $(ECO3_SYNTH_DIR)/synth_registers.tsv
+
+eco3-split-synth: $(ECO2_SYNTH) $(ECO3_SYNTH)
+	$(ECO2_SPLIT) --held none --out $(ECO3_SPLIT_DIR)/eco2_synth_none
+	! $(ECO2_SPLIT) --held error_q --out $(ECO3_SPLIT_DIR)/eco2_synth_error_q
+	grep -qE '^FE-RESET-SPLIT FAULT cycle [0-9]+: capture error: no response within' \
+	  $(ECO3_SPLIT_DIR)/eco2_synth_error_q/sim.log
+	$(FE_RESET_SPLIT) --netlist $(ECO3_SYNTH) $(ECO3_SPLIT_TABLE) --held error_q \
+	  --out $(ECO3_SPLIT_DIR)/synth_error_q
+	$(FE_RESET_SPLIT) --netlist $(ECO3_SYNTH) $(ECO3_SPLIT_TABLE) --held read_run_q \
+	  --out $(ECO3_SPLIT_DIR)/synth_read_run_q
+	@echo "the functional ECO netlist hangs with error_q held, the mended ECO netlist gives the capture error with either register held"
+
+eco3-split-netlist: $(ECO3_ROUTED_NETLIST) $(ECO3_SYNTH)
+	$(FE_RESET_SPLIT) --netlist $(ECO3_ROUTED_NETLIST) $(ECO3_SPLIT_TABLE) --held error_q \
+	  --out $(ECO3_SPLIT_DIR)/routed_error_q
+	$(FE_RESET_SPLIT) --netlist $(ECO3_ROUTED_NETLIST) $(ECO3_SPLIT_TABLE) --held read_run_q \
+	  --out $(ECO3_SPLIT_DIR)/routed_read_run_q
+	@echo "the routed mended ECO netlist gives the capture error with either register held"
+
+.PHONY: revb-mends revb-unmended fe-reset-split eco3-split-synth eco3-split-netlist
