@@ -37,8 +37,14 @@ cp -r "$SYNTH_DIR/hints" "$work/in/hints"
 # names can differ from the mended synthesis's in the suffix alone
 # (u_seq.overflow_q$_DFF_P_ against $_SDFF_PP0_). The ladder then fails at
 # its last rung, so the hints' register tables take the netlist's names.
+# A register that the ECO keeps under another stem is named in
+# EQUIV_REGISTER_ALIASES as MENDED=NETLIST.
+alias_args=()
+for alias in ${EQUIV_REGISTER_ALIASES:-}; do
+  alias_args+=(--alias "$alias")
+done
 python3 scripts/register_names.py "$work/in/net.v" \
-  "$work/in/hints/named.tsv" "$work/in/hints/ladder.txt"
+  "$work/in/hints/named.tsv" "$work/in/hints/ladder.txt" "${alias_args[@]}"
 
 # ----------------------------------------------------------------------------
 # Job
