@@ -63,6 +63,7 @@ ECO3_PROVE_NETLIST ?= $(ECO3_DIR)/6_eco3.v
 ECO3_EQUIV_DIR      = $(ECO3_DIR)/equivalence/$(basename $(notdir $(ECO3_PROVE_NETLIST)))
 
 eco3-equivalence: private SYNTH_DIR = $(ECO3_SYNTH_DIR)
+eco3-equivalence: export EQUIV_REGISTER_ALIASES = $(ECO3_ALIASES)
 eco3-equivalence: $(ECO3_SYNTH)
 	@test -f $(ECO3_PROVE_NETLIST) || (echo "eco3: no netlist $(ECO3_PROVE_NETLIST)"; exit 1)
 	$(call run_equivalence,$(ECO3_PROVE_NETLIST),$(ECO3_EQUIV_DIR),$(ECO3_SYNTH_RTL))

@@ -7,8 +7,9 @@
 Each table row holds the source register, its fate and its instance, tab
 separated. A kept register whose instance is missing from the netlist takes
 the netlist's instance of the same stem (the name before the first '$'),
-where exactly one exists. The tables are rewritten in place.
-Usage: register_names.py NETLIST TABLE..
+where exactly one exists, or, for a stem given as OLD=NEW, the instance of
+stem NEW. The tables are rewritten in place.
+Usage: register_names.py NETLIST TABLE.. [--alias OLD=NEW]..
 """
 
 import re
@@ -31,23 +32,30 @@ def stem(name):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: register_names.py NETLIST TABLE..")
-    instances = netlist_instances(sys.argv[1])
+    words = sys.argv[1:]
+    aliases = {}
+    while "--alias" in words:
+        index = words.index("--alias")
+        old, _, new = words[index + 1].partition("=")
+        aliases[old] = new
+        del words[index:index + 2]
+    if len(words) < 2:
+        sys.exit("usage: register_names.py NETLIST TABLE.. [--alias OLD=NEW]..")
+    instances = netlist_instances(words[0])
     by_stem = defaultdict(list)
     for name in instances:
         if "$" in name:
             by_stem[stem(name)].append(name)
 
     renamed = {}
-    for table in sys.argv[2:]:
+    for table in words[1:]:
         path = Path(table)
         lines = path.read_text().split("\n")
         for index, line in enumerate(lines):
             fields = line.split("\t")
             if len(fields) < 3 or fields[1] != "kept" or fields[2] in instances:
                 continue
-            matches = by_stem.get(stem(fields[2]), [])
+            matches = by_stem.get(aliases.get(stem(fields[2]), stem(fields[2])), [])
             if len(matches) != 1:
                 continue
             renamed[fields[2]] = matches[0]
