@@ -256,11 +256,13 @@ ci:
 	$(MAKE) early-abort
 	$(MAKE) monitor-fault
 	$(MAKE) test-bench-params
-	$(MAKE) revb-sources $(KIT11_RULES)
-	signoff run $(REVB_SIGNOFF_CONFIG) --only design,bench --out $(FLOW_DIR)/signoff_ci_revb -j $(NUM_CORES)
+	$(MAKE) eco3-sources $(KIT11_RULES)
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only design,bench --out $(FLOW_DIR)/signoff_ci_eco3 -j $(NUM_CORES)
 	$(MAKE) revb-mends
 	$(MAKE) revb-unmended
 	$(MAKE) fe-reset-split
+	$(MAKE) eco3-mends
+	$(MAKE) eco3-split-synth
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/handoff/test_compare_views.py
 
 # ============================================================================
@@ -280,12 +282,13 @@ worst-paths: $(FINAL_DB)
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Three builds are judged, the frozen one, the kit 1.1 ECO on it and
-# revision B, one whole sign-off at a time. Eight jobs peaked at about 25 GB
-# at this size (run r07). SIGNOFF_FLAGS=--release applies the release bars
-# and compares the main figures with runs/signoff.csv. --record rewrites that
-# file and must run without --release (run r12). The functional ECO's
-# targets (eco2, eco2-masks, handoff-eco2) still run by hand.
+# Three builds are judged, the frozen one, the kit 1.1 ECO on it and the
+# mended ECO build, one whole sign-off at a time. Eight jobs peaked at about
+# 25 GB at this size (run r07). SIGNOFF_FLAGS=--release applies the release
+# bars and compares the main figures with runs/signoff.csv. --record
+# rewrites that file and must run without --release (run r12). The
+# functional ECO's own targets (eco2-masks, handoff-eco2) and revision B run
+# by hand.
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_FLAGS       ?=
 
@@ -293,14 +296,14 @@ signoff: $(FINAL_GDS) $(FINAL_PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO_DIR)/6_eco.v DEF=$(ECO_DEF) \
 	  CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(REVB_FLOW_DIR)/6_final.v \
-	  DEF=$(REVB_FLOW_DIR)/6_final.def SCAN_ORDER_FILE=$(REVB_FLOW_DIR)/4_cts_scan_chains.json \
-	  CHECKS_DIR=build/checks/revb || status=1; \
-	$(MAKE) early-abort monitor-fault test-bench-params revb-mends revb-unmended fe-reset-split || status=1; \
+	$(MAKE) scan-shift layout-figures banned-cells NETLIST=$(ECO3_NETLIST) DEF=$(ECO3_DEF) \
+	  SCAN_ORDER_FILE=$(ECO3_CHAINS) CHECKS_DIR=build/checks/eco3 || status=1; \
+	$(MAKE) early-abort monitor-fault test-bench-params revb-mends revb-unmended fe-reset-split \
+	  eco3-mends eco3-split-synth eco3-split-netlist || status=1; \
 	exit $$status
 
 clean-flow:

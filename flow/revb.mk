@@ -57,8 +57,8 @@ handoff-revb: revb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off judges revision B after the ECO build.
+# Revision B's sign-off runs by hand; make signoff judges the mended ECO
+# build, which keeps the frozen pins.
 REVB_SIGNOFF_CONFIG = signoff/siskin_acq_revb.toml
-signoff: revb
 
 .PHONY: revb-sources revb handoff-revb $(addprefix revb-,$(REVB_STAGES))

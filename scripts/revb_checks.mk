@@ -117,7 +117,8 @@ fe-reset-split: $(ECO2_DESIGN) $(REVB_DESIGN)
 # The registers are found through each synthesis's register table, which
 # names error_q after the port it drives (u_capture.error). The functional
 # ECO build's synthesized netlist must hang as its RTL does, so the hold is
-# seen to act on a netlist. The routed netlist is read, never built here.
+# seen to act on a netlist, and so must its routed netlist. The routed
+# netlists are read, never built here.
 ECO3_SPLIT_DIR      = $(ECO3_DIR)/fe_reset_split
 ECO3_ROUTED_NETLIST = $(ECO3_DIR)/6_eco3.v
 ECO2_SPLIT          = $(FE_RESET_SPLIT) --netlist $(ECO2_SYNTH) --registers $(ECO2_SYNTH_DIR)/synth_registers.tsv
@@ -134,11 +135,27 @@ eco3-split-synth: $(ECO2_SYNTH) $(ECO3_SYNTH)
 	  --out $(ECO3_SPLIT_DIR)/synth_read_run_q
 	@echo "the functional ECO netlist hangs with error_q held, the mended ECO netlist gives the capture error with either register held"
 
-eco3-split-netlist: $(ECO3_ROUTED_NETLIST) $(ECO3_SYNTH)
+eco3-split-netlist: $(ECO3_ROUTED_NETLIST) $(ECO3_SYNTH) $(ECO2_SYNTH)
+	! $(FE_RESET_SPLIT) --netlist $(ECO2_NETLIST) --registers $(ECO2_SYNTH_DIR)/synth_registers.tsv \
+	  --held error_q --out $(ECO3_SPLIT_DIR)/eco2_routed_error_q
+	grep -qE '^FE-RESET-SPLIT FAULT cycle [0-9]+: capture error: no response within' \
+	  $(ECO3_SPLIT_DIR)/eco2_routed_error_q/sim.log
 	$(FE_RESET_SPLIT) --netlist $(ECO3_ROUTED_NETLIST) $(ECO3_SPLIT_TABLE) --held error_q \
 	  --out $(ECO3_SPLIT_DIR)/routed_error_q
 	$(FE_RESET_SPLIT) --netlist $(ECO3_ROUTED_NETLIST) $(ECO3_SPLIT_TABLE) --held read_run_q \
 	  --out $(ECO3_SPLIT_DIR)/routed_read_run_q
-	@echo "the routed mended ECO netlist gives the capture error with either register held"
+	@echo "the routed functional ECO netlist hangs with error_q held, the routed mended ECO netlist gives the capture error with either register held"
 
 .PHONY: revb-mends revb-unmended fe-reset-split eco3-split-synth eco3-split-netlist
+
+# ----------------------------------------------------------------------------
+# The mended ECO build's sources
+# ----------------------------------------------------------------------------
+# The build carries revision B's RTL and bench in copies of its own; the
+# early-ABORT run with revision B's cases must pass on them.
+eco3-mends: $(ECO3_DESIGN)
+	mkdir -p $(ECO3_DIR)/checks
+	$(PYTHON) scripts/run_bench.py --design $(ECO3_DESIGN) --build $(ECO3_DIR)/checks/mends_bench \
+	  --only test=early_abort 2>&1 | tee $(ECO3_DIR)/checks/mends_bench.log
+
+.PHONY: eco3-mends
