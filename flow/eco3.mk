@@ -131,6 +131,7 @@ eco3-patch: $(ECO3_PATCH)
 # Layout: new cells in free sites, touched nets routed again, views
 # ----------------------------------------------------------------------------
 ECO3_LOG_DIR        = $(ECO3_DIR)/logs
+ECO3_HOOKS          = tools/eco3_hooks.tcl
 ECO3_DB             = $(ECO3_DIR)/6_eco3.odb
 ECO3_DEF            = $(ECO3_DIR)/6_eco3.def
 ECO3_NETLIST        = $(ECO3_DIR)/6_eco3.v
@@ -146,13 +147,13 @@ ECO3_PICTURE        = $(ECO3_DIR)/6_eco3.png
 
 $(ECO3_DIR)/eco3.stamp: $(ECO2_DB) $(ECO3_PATCH) FORCE
 	@$(STAMP) $@ $(ECO2_DB) $(ECO3_PATCH) $(KIT11_DIR)/lib $(KIT11_RULES) $(KIT11_LAYER_RC) constraints \
-	  flow/load.tcl flow/checks.tcl flow/eco3.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $(ECO2_HOOKS) -- \
+	  flow/load.tcl flow/checks.tcl flow/eco3.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $(ECO2_HOOKS) $(ECO3_HOOKS) -- \
 	  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN) $(FILL_CELLS) $(ECO3_REPAIR_ROUNDS) $(ECO3_SETUP_MARGIN_PS)
 
 $(ECO3_DB): private LOG_DIR = $(ECO3_LOG_DIR)
 $(ECO3_DB): $(ECO3_DIR)/eco3.stamp $(ECO3_PATCH) $(KIT11_RULES)
 	$(call run_layout,eco3,flow/eco3.tcl,ECO3_DIR=$(ECO3_DIR) ECO3_START_DB=$(ECO2_DB) \
-	  ECO3_PATCH=$(ECO3_PATCH) ECO2_HOOKS=$(ECO2_HOOKS) ECO3_REPAIR_ROUNDS=$(ECO3_REPAIR_ROUNDS) \
+	  ECO3_PATCH=$(ECO3_PATCH) ECO2_HOOKS=$(ECO2_HOOKS) ECO3_HOOKS=$(ECO3_HOOKS) ECO3_REPAIR_ROUNDS=$(ECO3_REPAIR_ROUNDS) \
 	  ECO3_SETUP_MARGIN_PS=$(ECO3_SETUP_MARGIN_PS) \
 	  SLOW_LIB_FILES="$(call kit11_libs,SS)" FAST_LIB_FILES="$(call kit11_libs,FF)" \
 	  BOTH_CORNERS=1 CLOCK_TREE_BUILT=1)

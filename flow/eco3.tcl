@@ -9,6 +9,7 @@ source $flow_dir/load.tcl
 source $flow_dir/checks.tcl
 source $::env(ECO_HOOKS)
 source $::env(ECO2_HOOKS)
+source $::env(ECO3_HOOKS)
 file mkdir $out_dir/reports
 
 # Kit release 1.1 wires and cells
@@ -247,9 +248,7 @@ while {[open_faults] && $round < $::env(ECO3_REPAIR_ROUNDS)} {
   incr round
   global_route -start_incremental
   hold_start_cells $start_cells 1
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO3_SETUP_MARGIN_PS) -skip_placing_again
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -hold_missed_only
+  eco3_repair $::env(ECO3_SETUP_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_SLEW_MARGIN)
   hold_start_cells $start_cells 0
   lappend timing_lines [timing_line "round $round, repaired"]
   legalize_new_cells $start_cells

@@ -32,10 +32,12 @@ foreach line [split [read $handle] "\n"] {
     if {[llength $driver] != 1} {
       error "eco3_boundary: net $name has [llength $driver] drivers"
     }
-    set arrival [get_property $driver arrival_max]
+    set arrival [expr {max([get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall])}]
     puts $sdc [format "set_input_delay -clock clk %.1f \[get_ports %s\]" [expr {$arrival - $reference + $tap_delay}] $port]
   } else {
-    set required [get_property [get_pins $name/$pin] required_max]
+    set data [get_pins $name/$pin]
+    set required [expr {min([get_property $data arrival_max_rise] + [get_property $data slack_max_rise],
+                            [get_property $data arrival_max_fall] + [get_property $data slack_max_fall])}]
     puts $sdc [format "set_output_delay -clock clk %.1f \[get_ports %s\]" [expr {$period - $required + $reference}] $port]
   }
 }
