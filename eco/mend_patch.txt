@@ -1,9 +1,9 @@
 # ============================================================================
 # mend_patch.txt : revision B's mends on the functional ECO netlist
 # ============================================================================
-# Lines: cell NAME MASTER near INSTANCE, net NAME, connect INSTANCE PIN NET,
-# loads NET NEW_NET (every load but scan inputs moves), chain NEW after FLOP.
-# =INSTANCE/PIN names the net on that pin.
+# Lines: cell NAME MASTER near INSTANCE, spare NAME MASTER, net NAME,
+# connect INSTANCE PIN NET, loads NET NEW_NET (every load but scan inputs
+# moves), chain NEW after FLOP. =INSTANCE/PIN names the net on that pin.
 
 # ----------------------------------------------------------------------------
 # Request input register: every beat is parsed in the cycle after it
@@ -27,14 +27,16 @@ connect _154267_ B1 =_154267_/B2
 # Registered read-side FIFO reset
 # ----------------------------------------------------------------------------
 # _048169_ is ~read_rst_n. The new scan flop holds read_run_q, so its QN is
-# ~read_run_q and takes every load of the old net.
+# ~read_run_q and takes every load of the old net. The inverter ahead of it
+# is the spare of group 18, 40 um from _135553_, since that path has slack
+# to spare.
 net     eco3_read_rst
 net     eco3_read_run_n
-cell    eco3_read_rst_inv              INVx1_ASAP7_75t_R   near _135553_
+spare   spare_18_4                     INVx2_ASAP7_75t_R
 cell    u_capture.read_run_q$_DFF_P_   SDFHx2_ASAP7_75t_R  near _135553_
 loads   _048169_ eco3_read_run_n
-connect eco3_read_rst_inv A _048169_
-connect eco3_read_rst_inv Y eco3_read_rst
+connect spare_18_4 A _048169_
+connect spare_18_4 Y eco3_read_rst
 connect u_capture.read_run_q$_DFF_P_ D   eco3_read_rst
 connect u_capture.read_run_q$_DFF_P_ CLK =\u_capture.flushed$_SDFF_PP0_/CLK
 connect u_capture.read_run_q$_DFF_P_ SE  =\u_capture.flushed$_SDFF_PP0_/SE

@@ -141,7 +141,7 @@ ECO3_GDS            = $(ECO3_DIR)/6_eco3.gds
 # slack that the new cells' repair aims at. The ECO's own timing read
 # 9.7 ps at SS where a margin of 5 ps was aimed at, and sign-off extracts
 # again (run r22).
-ECO3_REPAIR_ROUNDS  = 4
+ECO3_REPAIR_ROUNDS  = 6
 ECO3_SETUP_MARGIN_PS = 20
 ECO3_PICTURE        = $(ECO3_DIR)/6_eco3.png
 

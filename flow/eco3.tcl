@@ -87,19 +87,39 @@ foreach line [split [read $handle] "\n"] {
       $inst setPlacementStatus PLACED
       lappend added $inst
     }
+    spare {
+      set inst [find_named Inst $first]
+      if {[[$inst getMaster] getName] ne $second} {
+        error "eco3: $first is a [[$inst getMaster] getName], not a $second"
+      }
+    }
     connect {
-      set iterm [[find_named Inst $first] findITerm $second]
+      set inst [find_named Inst $first]
+      set iterm [$inst findITerm $second]
       if {$iterm eq "NULL"} {
         error "eco3: $first has no pin $second"
       }
       set net [find_named Net $third]
       set old [$iterm getNet]
+
+      # Spares and their tie nets are dont_touch; each is released for its
+      # edit and held again after it.
+      set held [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
+      if {$old ne "NULL"} {
+        lappend held $old [$old isDoNotTouch]
+      }
+      foreach {object flag} $held {
+        $object setDoNotTouch 0
+      }
       if {$old ne "NULL"} {
         dict set touched [$old getName] $old
         $iterm disconnect
       }
       $iterm connect $net
       dict set touched [$net getName] $net
+      foreach {object flag} $held {
+        $object setDoNotTouch $flag
+      }
     }
     default {
       error "eco3: unknown patch line: $line"
@@ -145,14 +165,25 @@ proc pull_new_cells {cells} {
   }
 }
 
+# A start cell that a repair step moved goes back to its place first.
 proc legalize_new_cells {start_cells} {
   set locked {}
+  set returned 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isFixed]} {
-      lappend locked $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [$inst isFixed]} {
+      continue
     }
+    lassign [dict get $start_cells $name] x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr returned
+    }
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
+  puts "eco3: $returned start cells put back in place"
   detailed_placement
   foreach {inst status} $locked {
     $inst setPlacementStatus $status
@@ -232,9 +263,17 @@ proc open_faults {} {
 # Every start cell is held as it is for the repair, so that the repair
 # sizes, buffers and moves new cells alone.
 proc hold_start_cells {start_cells flag} {
+  global start_holds
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-      $inst setDoNotTouch $flag
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      continue
+    }
+    if {$flag} {
+      dict set start_holds $name [$inst isDoNotTouch]
+      $inst setDoNotTouch 1
+    } else {
+      $inst setDoNotTouch [dict get $start_holds $name]
     }
   }
 }

@@ -129,6 +129,16 @@ def resolve(netlist, patch, chains):
                 netlist.cells[name] = [master, {}]
                 added[name] = master
                 lines.append(f"cell {name} {master} {near}")
+            elif kind == "spare":
+                name, master = rest
+                group = re.fullmatch(r"spare_(\d+)_\d+", name)
+                if not group or name not in netlist.cells or netlist.cells[name][0] != master:
+                    raise PatchError(f"{name} is no spare {master}")
+                low = f"spare_{group.group(1)}_low"
+                if any(net != low for net in netlist.cells[name][1].values()):
+                    raise PatchError(f"spare {name} is in use")
+                added[name] = master
+                lines.append(f"spare {name} {master}")
             elif kind == "net":
                 if netlist.exists(rest[0]):
                     raise PatchError(f"net {rest[0]} exists already")
@@ -170,8 +180,9 @@ def resolve(netlist, patch, chains):
         if len(drivers) != 1 or len(pins) < 2:
             raise PatchError(f"new net {net} has {len(drivers)} drivers and {len(pins)} pins")
     for name in added:
-        if len(netlist.cells[name][1]) < 2:
-            raise PatchError(f"new cell {name} is not connected")
+        pins = netlist.cells[name][1]
+        if len(pins) < 2 or any(net.startswith("spare_") and net.endswith("_low") for net in pins.values()):
+            raise PatchError(f"new or spare cell {name} is not connected in full")
     return lines
 
 
