@@ -18,16 +18,18 @@ at 65.536 MHz (15.258 ns), asynchronous to it. Function, ports and packets
 are given in *Siskin-ACQ interface*, and floorplan and clocking in
 *Siskin-ACQ specification*, sections 2 and 11.
 
-Four builds are delivered. The frozen build is the routed layout of run r10
+Five builds are delivered. The frozen build is the routed layout of run r10
 with the views of kit release 1.0. Its own reports give +30.1 ps setup at SS
 and +12.5 ps hold in the flow's constraints. The ECO build is the same
 layout brought to kit release 1.1 (runs r11 and r12, section 10) and carries that
 release's Liberty and extraction. Both builds are signed off at release 1.0
 (run r13). Release 1.1 adds the functional ECO build, which mends the
 overflow flag of an early ABORT in metal (section 11), and signs off all
-three builds again (run r16). Revision B, a new layout of the mended RTL
-on kit release 1.1 with three further mends, is the build to integrate
-(section 12, run r20). Figures in sections 2 to 9 are the frozen build's
+three builds again (run r16). Revision B is a new layout of the mended RTL
+on kit release 1.1 with three further mends (section 12, run r20). The
+mended ECO build carries revision B's RTL on the frozen routed database,
+with the frozen pins, and is the build to integrate (section 13, run r22).
+Figures in sections 2 to 9 are the frozen build's
 unless they name another build. Figures taken from the views name
 them, and other figures name the sign-off run. A figure that rests on the
 SRAMs' Liberty view, which exists for the typical corner only, is marked as
@@ -269,6 +271,11 @@ Chains         Clock       Length   Pattern at ``scan_out``
 
 ASAP7's scan flip-flop has only an inverting output, so every stage inverts
 and a chain of odd length returns its pattern inverted.
+
+The mended ECO build adds one flip-flop, ``u_capture.read_run_q``, to chain
+0 behind ``u_capture.flushed``, so there chain 0 holds 1,065 flip-flops and
+returns its pattern inverted. Its own chain record gives the order, and
+every chain shifted through in full (run r22).
 
 ``test_mode`` bypasses the reset synchronizers, so that scan controls every
 reset, and ``scan_en`` is the test enable of every clock gate. Both are
@@ -635,9 +642,10 @@ the new GDS, netlist and SPEF.
 =============
 
 Revision B is a new layout of the mended RTL on kit release 1.1
-(*Siskin-ACQ specification*, section 15), and it is the build to integrate.
-It carries the functional ECO's fix of the early-ABORT flag and three
-further mends that the earlier builds lack. Its whole sign-off passed and
+(*Siskin-ACQ specification*, section 15). It carries the functional ECO's
+fix of the early-ABORT flag and three further mends that the earlier builds
+lack. Its pins differ from the frozen build's (section 12.2), so a top laid
+out against the frozen pins takes the mended ECO build instead (section 13). Its whole sign-off passed and
 wrote its record in run r20, and release 1.3 judged it again with the
 frozen and the ECO build, with the release bars (run r21). The three
 earlier builds stay as released, and each keeps the faults below.
@@ -645,8 +653,9 @@ earlier builds stay as released, and each keeps the faults below.
 12.1 Behaviour at the ports
 ---------------------------
 
-*Siskin-ACQ interface* gives revision B's behaviour. The table below lists
-where the earlier builds differ from it.
+*Siskin-ACQ interface* gives revision B's behaviour, which the mended ECO
+build shares. The table below lists where the earlier builds differ from
+it.
 
 =========================================  ==================================  ==================================
 Case                                       Revision B                          Earlier builds
@@ -712,3 +721,60 @@ Figure at SS (ps)                    ECO             Revision B
 ``fe_data[0]`` setup                 -70.1           8.8
 ===================================  ==============  ==============
 
+
+13 Mended ECO build
+===================
+
+The mended ECO build carries revision B's RTL on the routed database of the
+functional ECO build (*Siskin-ACQ specification*, section 16), and it is
+the build to integrate. Its ports behave as revision B's (section 12.1 and
+*Siskin-ACQ interface*), so it carries the four mends that the frozen
+build lacks. Its whole sign-off passed and wrote its record in run r22.
+
+13.1 Layout and masks
+---------------------
+
+Macros, pins, pin order, outline and supply straps are the frozen build's,
+and every cell of the frozen layout keeps its place, so a top laid out
+against the frozen build's abstract takes this build without a change of
+floorplan. 940 cells are added in free sites (946 with the kit release 1.1
+ECO's, of a budget of 4,500), one spare gate is put to use, and no cell is
+removed or moved. The block holds 113,464 placed logic instances at 49.0%
+utilization without fill, 10.2% of them SLVT, and meets setup at SS by
++6.9 ps and hold at FF by +11.9 ps in mode func with the kit release 1.1
+views (run r22).
+
+A comparison of the routed DEF with the functional ECO build's
+(``scripts/eco_masks.py``, run by hand in the checkout of run r22) found
+new wiring on M2 to M7 and V1 to V6 on 2,198 nets, M1 changed in via
+enclosures only, and V7, M8, V8 and M9 unchanged. With the new cells the
+base layers change too, so a mask shop needs new masks for the base layers,
+M1 to M7 and V1 to V6.
+
+Chain 0 gains ``u_capture.read_run_q`` (section 7), and the tester's
+patterns of that chain change with it.
+
+13.2 Views
+----------
+
+``make handoff-eco3`` writes the views into ``build/handoff/eco3`` from
+stage ``6_eco3``, with the kit release 1.1 Liberty, each corner in a
+session of its own, and its check passed on them (run r22). The set has
+the files of section 9, and the abstract, pin order and supply straps are
+those of the ECO build. The clock tree is the ECO build's with one sink
+more, and the figures at SS below differ from the ECO build's by up to
+15 ps. The stream handshake outputs leave about 15 ps later and the input
+budgets move by as much, so a top timed with the ECO build's views must be
+timed again with these.
+
+===================================  ==============  ==============
+Figure at SS (ps)                    ECO             Mended ECO
+===================================  ==============  ==============
+``clk`` latency (est.)               446.6 to 528.4  448.8 to 531.4
+``fe_clk`` latency                   197.0 to 205.6  197.0 to 205.6
+``m_axis_tvalid`` clock-to-output    756.2           771.4
+``scan_out[0]`` clock-to-output      693.4           706.4
+``s_axis_tvalid`` setup              -124.6          -112.1
+``s_axis_tvalid`` hold               262.7           278.0
+``fe_data[0]`` setup                 -70.1           -70.1
+===================================  ==============  ==============

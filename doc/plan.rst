@@ -841,12 +841,14 @@ case, failed on the fault; run r15 passed every check.
 15.1 The change
 ---------------
 
-Revision B is a new layout of the mended RTL and the build to integrate.
-Its RTL is the frozen RTL with the functional ECO's fix (section 14.1) and
-three further mends, given in the table below, which no metal-only change
-can carry, since the spare rows hold no flip-flop for the new register. The
-frozen build and the kit release 1.1 build keep the frozen
-RTL, and the functional ECO build keeps the RTL of section 14.
+Revision B is a new layout of the mended RTL. Its RTL is the frozen RTL
+with the functional ECO's fix (section 14.1) and three further mends, given
+in the table below. No metal-only change can carry them, since one adds a
+register and the spare rows hold no flip-flop. The mended ECO build
+(section 16) carries the same RTL on the frozen routed database with added
+cells, and is the build to integrate. The frozen build and the kit release
+1.1 build keep the frozen RTL, and the functional ECO build keeps the RTL of
+section 14.
 
 =====================  =============================  ===========================================
 Unit                   Released RTL                   Revision B
@@ -936,12 +938,158 @@ Revision B has its own configuration, ``siskin_acq_revb``. It includes the
 same locked limits and the kit release 1.1 corners. Its design and bench are
 the patched copies, and it has no frozen table. Five faults must be caught:
 a planted SLVT flip-flop, the early-ABORT clear dropped, and each of the
-three mends taken out. ``make signoff`` judges the frozen build, the kit
-release 1.1 build and revision B. The functional ECO's stages and its
-configuration stay in the tree and run by hand, outside ``make signoff``
-and ``make ci``.
+three mends taken out. Its sign-off and hand-off views run by hand,
+outside ``make signoff`` and ``make ci``.
 
-16 Limitations
+16 Mended ECO build
+===================
+
+16.1 The change
+---------------
+
+The mended ECO build carries the RTL of revision B (section 15.1) on the
+routed database of the functional ECO build, so pins, pin order, macros,
+outline and every placed cell of the frozen layout stay. It is the build to
+integrate. The change is made in three parts, each proven against the
+mended RTL by the stage that follows it.
+
+==========================  ==================================================
+Part                        Netlist change
+==========================  ==================================================
+Request input register      ``beat_valid_q`` takes ``s_axis_tvalid &
+                            tready_q`` and the parse flag is the beat flag:
+                            three pins of two gates take a second pin's net
+                            of the same term in place of the held-beat term
+Arming                      the front end's arm synchronizer, acknowledgement
+                            and overflow register lose ``fe_rst_n_q``: five
+                            pins of four gates take a second pin's net
+Read side's FIFO reset      a new scan flop ``u_capture.read_run_q`` (SDFHx2)
+                            takes ``read_rst_n`` through the INVx2 of spare
+                            group 18, and its
+                            QN, ``~read_run_q``, takes every load of
+                            ``~read_rst_n``; the flush register's D gains
+                            ``& write_ready`` (INVx1, AND2x2) and its output
+                            ``& read_run_q`` (OR2x2 on the inverted nets)
+Response queue              100 registers of ``u_seq`` (``queue_q[0]``,
+                            ``queue_count_q``, ``m_axis_tdata[57:20]`` and
+                            ``[15:0]``,
+                            ``m_axis_tlast``, ``m_result_q``) change in
+                            function, since a request can now meet a held
+                            response; their new logic is added beside the old
+==========================  ==================================================
+
+The first three parts are written by hand in ``eco/mend_patch.txt``. The
+new flop joins scan chain 0 behind ``u_capture.flushed`` on that flop's
+clock leaf, and takes its scan enable from the same net. The start netlist
+names the flush register ``u_capture.flushed``, where the mended synthesis
+names it ``u_capture.flushed_q``.
+
+Spare gates serve only where their detour fits. The spare rows lie at
+y = 12, 33 and 54 um, while the capture unit's flush register and the new
+flop stand near x = 140 um, y = 125 to 147 um. The inverter ahead of the
+new flop is driven from x = 231 um, y = 62 um, 40 um from group 18, and has
+about 270 ps of slack at SS, so that group's INVx2 takes it. The flush
+register's new gates lie on paths with about 165 ps (into its D pin) and
+57 ps (its output into the sequencer). A spare pair for either would add
+two detours of 80 to 90 um each way, and section 14.2 found about 200 um of
+wire a detour and a miss of up to 150 ps for such a patch, so they are new
+cells beside the register. No spare is a flip-flop. The response queue's
+logic needs AND, OR and complex cells that the groups lack, more of them
+than the 176 free spares, on paths with about 20 ps to spare.
+
+The response queue's next-state functions are found by comparison. The
+patched start netlist and the synthesis of the mended RTL (frozen
+settings) are compared register by register with random vectors,
+structural hashing, a SAT sweep and SAT, as in section 14.2. Exactly 100
+registers differ, all in ``u_seq``. Their cones in the mended netlist are
+walked back to nets that a start net equals, each equality proven by the
+solver, which gives 295 gates over 395 start nets. That logic is
+synthesized again as a module of its own, with every input arriving when
+its start net does in the start layout plus 35 ps and every output due when
+its register needs it, which maps it to 323 cells. Each start net that the
+module reads gets a BUFx2 of its own beside its driver, so that the start
+paths keep their load. The registers' old logic stays in place, driving
+nothing.
+
+16.2 Layout
+-----------
+
+The stage starts from the functional ECO build's routed database. Fill is
+taken out and put back after the change where no new cell stands, and
+every start cell is locked while the new cells are legalized. Each new
+cell starts at the mean place of the cells on its nets, and each buffer of
+a start net beside that net's driver. The nets whose pins change are
+routed again, and the layout is extracted with the kit release 1.1 rules.
+Repair then sizes and buffers the new cells alone, with every start cell
+held, and each round is placed, routed and extracted again, for at most
+six rounds, until setup at SS is 20 ps or better, hold at FF 5 ps or
+better and every slew 10% inside its limit, or a round gains less than
+1 ps. The table below gives the stage's own timing in run r22.
+
+==========================  ==========  =========  ======
+Step                        Setup, SS   Hold, FF   Slews
+                            (ps)        (ps)       over
+==========================  ==========  =========  ======
+Patched and routed          -420.7      +12.8      105
+Round 1                     -43.3       +12.8      5
+Round 2                     -4.0        +12.8      2
+Round 3                     +19.2       +12.8      1
+Round 4                     +19.9       +12.8      0
+==========================  ==========  =========  ======
+
+Timed one corner a session after the stage, as sign-off times them, setup
+in mode func is +14.5 ps at SS and hold +12.9 ps at FF. In all, 940 cells
+are added (4 by hand, 323 of the queue's logic, 395 buffers of start nets,
+218 by repair) and none is removed or moved. With the kit release 1.1
+ECO's 6, 946 of the frozen layout's budget of 4,500 are used. A repair
+round can move a start cell. The next legalization puts it back in its
+place before the new cells are placed around it, which happened once in
+run r22.
+
+Every mask changes, since the base layers carry the new cells. M8, M9 and
+the supply straps keep their shapes.
+
+16.3 Stages
+-----------
+
+==========================  ==================================================
+Target                      Work
+==========================  ==================================================
+``eco3-sources``            patched copies of the RTL and bench, as for
+                            revision B
+``eco3-synth``              synthesis of the mended RTL with the frozen
+                            settings
+``eco3-patch``              the hand-made patch resolved on the start
+                            netlist, the changed registers, their cones, the
+                            border times, the cones' synthesis and the patch
+                            lines, with the new scan chain record
+``eco3``                    new cells placed, nets routed, repair rounds,
+                            fill, extraction, GDS, picture and timing in both
+                            modes at SS, TT and FF
+``eco3-equivalence``        the routed netlist against the mended RTL
+``eco3-mends``              the early-ABORT run with revision B's cases on the
+                            build's sources
+``eco3-split-synth``,       the split-reset top on the synthesized and the
+``eco3-split-netlist``      routed netlist, each failing on the functional
+                            ECO build's netlist of the same kind
+``handoff-eco3``            the integration views in ``build/handoff/eco3``
+==========================  ==================================================
+
+16.4 Sign-off
+-------------
+
+The mended ECO build has its own configuration, ``siskin_acq_eco3``. It
+includes the same locked limits and the kit release 1.1 corners, and its
+design and bench are the patched copies of revision B. Its frozen table
+starts from the frozen build's routed DEF and keeps ports, clock tree,
+placement, pins, pin order and outline, with ``u_capture.read_run_q`` as
+the one new sink of the clock tree. A goal holds the cells added, removed
+and moved by both ECOs to 4,500. The faults to be caught are those of
+revision B (section 15.4). ``make signoff`` judges the frozen build, the
+kit release 1.1 build and the mended ECO build. The functional ECO build's
+own sign-off and views, and revision B's, run by hand.
+
+17 Limitations
 ==============
 
 A single 4 ms snapshot can straddle a transition of the pilot's secondary

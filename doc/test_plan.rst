@@ -547,6 +547,10 @@ built with the define ``ACQ_REVB``, and it adds the early-ABORT run to the
 eleven runs of the frozen build. Without the define the bench is unchanged,
 and the logs of the frozen and ECO builds equal those of release 1.2 line
 for line. With it, three runs check the behaviour that revision B changes.
+The mended ECO build carries the same RTL and bench (specification,
+section 16), so every case of this section holds for it as written for
+revision B, and ``make eco3-mends`` runs the early-ABORT run on its copy of
+the sources.
 
 7.1 Front-end reset against START
 ---------------------------------
@@ -651,6 +655,31 @@ ECO                 ``error_q``     no response within 16 cycles, STATUS
 revision B          ``error_q``     capture error 3 cycles after the fall
 revision B          ``read_run_q``  capture error 4 cycles after the fall
 ==================  ==============  ==========================================
+
+The same top runs on a flat netlist (``make eco3-split-synth``,
+``eco3-split-netlist``). Each register is found by its name, or through the
+synthesis register table where synthesis named the flip-flop after the port
+it drives (``error_q`` is ``u_capture.error``). The byte count is read from
+the QN outputs of the ``byte_count_q`` flip-flops. For the edge at which the
+RTL run forces the register, the cell's own copy of its data input is forced
+to its state and released again, so the flip-flop keeps its old value for
+that edge. The D pin itself is not forced, because the simulator merges it
+with its net and the force would reach every other load. The runs have no
+delays, so the 20 ps split is emulated and not timed. Each netlist gives the
+cycles of its RTL, as the table below shows.
+
+=============================  ==============  ===============================
+Netlist                        Register held   Outcome
+=============================  ==============  ===============================
+functional ECO, synthesized    none            capture error 2 cycles after
+                                               the fall
+functional ECO, synthesized    ``error_q``     no response within 16 cycles,
+and routed                                     STATUS phase 1
+mended ECO, synthesized and    ``error_q``     capture error 3 cycles after
+routed                                         the fall
+mended ECO, synthesized and    ``read_run_q``  capture error 4 cycles after
+routed                                         the fall
+=============================  ==============  ===============================
 
 7.5 Each mend shown failing
 ---------------------------

@@ -221,14 +221,24 @@ and fill.
      - 0
      - 16,791
      - `r21 <r21_release.rst>`_
+   * - r22
+     - mended ECO build: revision B's mends on the frozen routed database, SIGNOFF PASS
+     - +6.9
+     - 0
+     - +11.9
+     - not recorded
+     - 0
+     - 16,196
+     - `r22 <r22_eco3_signoff.rst>`_
 
 2 Pictures
 ==========
 
 ``siskin_acq_routed.png`` shows the routed layout of the frozen build (run
 r10), ``siskin_acq_eco_routed.png`` that of the ECO build (run r12),
-``siskin_acq_eco2_routed.png`` that of the functional ECO build (run r14)
-and ``siskin_acq_revb_routed.png`` that of revision B (run r20).
+``siskin_acq_eco2_routed.png`` that of the functional ECO build (run r14),
+``siskin_acq_revb_routed.png`` that of revision B (run r20) and
+``siskin_acq_eco3_routed.png`` that of the mended ECO build (run r22).
 They are the pictures that ``make final`` and ``make eco`` draw
 (``flow/picture.tcl``), reduced to 1,200 pixels and 64 colours with
 ImageMagick (``convert -resize 1200x -colors 64``) to keep them small.

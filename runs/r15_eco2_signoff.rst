@@ -2,9 +2,9 @@
 .. r15_eco2_signoff.rst : functional ECO sign-off with the held-back RESULT
 .. ===========================================================================
 
-==============================================================
+===============================================================
 r15 Functional ECO: the held-back RESULT and its whole sign-off
-==============================================================
+===============================================================
 
 1 Why the run was repeated
 ==========================

@@ -48,6 +48,22 @@ siskin_acq_eco2,setup_slack_ns,0.030273
 siskin_acq_eco2,synth_cells,96301
 siskin_acq_eco2,timed_endpoints,69319
 siskin_acq_eco2,wire_length_um,1.3403e+06
+siskin_acq_eco3,bench_bin_lane_cycles,50752
+siskin_acq_eco3,bench_corr_latency_cycles,13
+siskin_acq_eco3,cell_area_um2,16195.5
+siskin_acq_eco3,core_area_um2,85517.6
+siskin_acq_eco3,die_area_um2,88686.1
+siskin_acq_eco3,eco3_cells_changed,946
+siskin_acq_eco3,excepted_endpoints,1112
+siskin_acq_eco3,exceptions,12
+siskin_acq_eco3,hold_slack_ns,0.01193
+siskin_acq_eco3,max_delays_ns,0.943
+siskin_acq_eco3,period_ns,0.943
+siskin_acq_eco3,power_mw,82.7857
+siskin_acq_eco3,setup_slack_ns,0.006877
+siskin_acq_eco3,synth_cells,101820
+siskin_acq_eco3,timed_endpoints,69323
+siskin_acq_eco3,wire_length_um,1.376e+06
 siskin_acq_revb,bench_bin_lane_cycles,50752
 siskin_acq_revb,bench_corr_latency_cycles,13
 siskin_acq_revb,cell_area_um2,16790.7

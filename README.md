@@ -7,16 +7,19 @@ memory-based radix-4 FFT engine, refines the best cell with 27 time-domain
 correlators, and returns the result over 64-bit AXI4-Stream. The block
 `siskin_acq` is flat, on ASAP7 at 1.06 GHz, with ten SRAM macros.
 
-![Routed layout of revision B, run r20](runs/siskin_acq_revb_routed.png)
+![Routed layout of the mended ECO build, run r22](runs/siskin_acq_eco3_routed.png)
 
-**Revision B is the build to integrate.** It is a new layout, on kit
-release 1.1, of the RTL with the functional ECO's fix and three further
-mends: a request right behind an ABORT that stops an acquisition is refused
-BUSY instead of being served late, a capture arms only once the front end
-has left its reset, and the read side's FIFO reset reaches the capture
-control through one register, so a front-end reset always ends a capture
-with exactly one capture error. Its whole sign-off passed and wrote its
-record in run r20.
+**The mended ECO build is the build to integrate.** It is an ECO of the
+frozen routed database on kit release 1.1, made on the functional ECO
+build: macros, pins, pin order, outline and every placed cell stay, and 955
+cells are added in free sites, 961 of the budget of 4,500 with the kit
+release 1.1 ECO's. It carries all four mends: the early-ABORT overflow
+flag, a request right behind an ABORT refused BUSY instead of served late,
+a capture armed only once the front end has left its reset, and the read
+side's FIFO reset taken through one register, so that a front-end reset
+always ends a capture with exactly one capture error (specification,
+section 16). Its whole sign-off passed and wrote its record in run r22.
+Revision B carries the same RTL in a new layout whose pins moved.
 
 **Release 1.3** is commit a04c191. `make signoff SIGNOFF_FLAGS=--release`,
 from a clean checkout of it with the locked limits beside it, an empty
@@ -31,42 +34,44 @@ each keep the faults listed under *What is closed and what is open*.
 
 Each figure names the run that made it (`runs/README.rst` lists the runs).
 The frozen, ECO and revision B columns come from run r21, the release run
-of release 1.3, and the functional ECO build's from run r19, the release
-run of release 1.2, unless a cell names another run. Every figure of r21
+of release 1.3, the functional ECO build's from run r19, the release run
+of release 1.2, and the mended ECO build's from run r22, its whole
+sign-off, unless a cell names another run. Every figure of r21
 equals that of r19 for the frozen and the ECO build and that of r20 for
-revision B. The frozen build is timed with kit release 1.0, the other three
+revision B. The frozen build is timed with kit release 1.0, the other four
 with kit release 1.1 (raised wire capacitance, banned cells). The functional ECO build mends the
-early-ABORT overflow flag by spare gates rewired in metal, and revision B
-carries that fix and three more in a new layout.
+early-ABORT overflow flag by spare gates rewired in metal, revision B
+carries that fix and three more in a new layout, and the mended ECO build
+carries all four on the frozen routed database.
 
-| Target | Limit | Frozen build | ECO build | Functional ECO build | Revision B |
-|---|---|---|---|---|---|
-| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks (r19) | PASS, 30 checks |
-| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps | +30.3 / +162.2 / +217.3 ps | +21.6 / +162.9 / +231.9 ps |
-| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps | +36.5 / +21.6 / +11.9 ps | +31.8 / +21.6 / +13.4 ps |
-| Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps | +414.8 and +11.9 ps | +451.8 and +13.4 ps |
-| Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF | 299.2 ps, 12.3 fF | 314.6 ps, 9.2 fF |
-| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps | 29.0 ps, 17.9 ps | 27.2 ps, 13.2 ps |
-| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% | 1.30%, 1.17% | 1.30%, 1.17% |
-| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
-| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts |
-| Cycles per bin times LANES | at most 54,000 | 50,752 | 50,752 | 50,752 | 50,752 |
-| Correlator result after the last snapshot read | at most 13 cycles | 13 | 13 | 13 | 13 |
-| SLVT share of cells | at most 35% | 10.0% routed | 10.0% | 10.0% | 8.6% |
-| Utilization without fill | 50% | 48.9% | 48.9% | 48.9% | 49.7% |
-| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | unchanged | unchanged | the same |
-| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | 112,524 | 112,524 | 99,716 synthesized, 119,885 routed |
-| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same | 12 of 12 on RTL, 24 of 24 on the netlists | 12 of 12, 24 of 24 |
-| Early ABORT after a capture with overflow: flags 0x02 | interface, section 3.2 | 71 misses (`make early-abort`) | the same RTL | passes | passes |
-| Request right behind an ABORT refused BUSY, arming after a front-end reset and an early ABORT, one capture error for a split reset | interface, sections 2, 4.1, 5 and 6 | not met (frozen RTL) | not met | not met (20 misses in `make revb-mends`, hang in `make fe-reset-split`) | passes (`make revb-mends`, `revb-unmended`, `fe-reset-split`) |
-| Line and branch coverage | at least 90% | 99.4% and 98.9% | the same | 99.4% and 98.9% | 99.4% and 98.9% |
-| Core reset pulses between two clock edges, after START and in every phase | interface, section 6 | pass on RTL and on both netlists | pass | pass | pass |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same | 28 of 30 and 19 of 20 (mutant 99 caught) | 28 of 30 and 19 of 20 (mutant 99 survives) |
-| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) | 82.7 mW, 58.2 mW (estimate) | 83.1 mW, 58.2 mW (estimate) |
-| Banned cells of kit release 1.1 | none in the kit release 1.1 builds | 0 | 0 | 0 | 0 |
-| Cells added, removed and moved by the ECO | at most 4,500 (4%); 0 for the functional ECO | | 6 added, 0 removed, 0 moved (1 swapped in place) | 0, 0 and 0 (15 spare gates rewired, 28 nets rerouted) | new layout |
-| Frozen items: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | 0 changes | 0 changes, base layers and V7 to M9 too | new layout, same outline and pin edges |
-| Faults of its own configuration caught | all | none listed | 1 of 1 | 2 of 2 | 5 of 5 |
+| Target | Limit | Frozen build | ECO build | Functional ECO build | Revision B | Mended ECO build (r22) |
+|---|---|---|---|---|---|---|
+| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks (r19) | PASS, 30 checks | PASS, 30 checks, without the release bars (r22) |
+| Setup slack, func, SS / TT / FF | 0 or better | +36.7 / +173.3 / +234.4 ps | +31.4 / +164.4 / +219.1 ps | +30.3 / +162.2 / +217.3 ps | +21.6 / +162.9 / +231.9 ps | +6.9 / +137.0 / +206.4 ps |
+| Hold slack, func, SS / TT / FF | 0 or better | +36.3 / +21.7 / +11.7 ps | +36.6 / +21.6 / +11.9 ps | +36.5 / +21.6 / +11.9 ps | +31.8 / +21.6 / +13.4 ps | +36.5 / +21.6 / +11.9 ps |
+| Setup and hold slack, shift, worst corner | 0 or better | +427.6 and +11.7 ps | +414.8 and +11.9 ps | +414.8 and +11.9 ps | +451.8 and +13.4 ps | +414.7 and +11.9 ps |
+| Worst slew, worst load | 320 ps, 23.04 fF | 295.5 ps, 12.0 fF | 299.1 ps, 12.3 fF | 299.2 ps, 12.3 fF | 314.6 ps, 9.2 fF | 297.7 ps, 12.3 fF |
+| Clock slew, port register skew in func | 60 ps, 47 ps | 27.8 ps, 16.1 ps | 29.0 ps, 18.0 ps | 29.0 ps, 17.9 ps | 27.2 ps, 13.2 ps | 29.1 ps, 18.5 ps |
+| Static IR drop per rail | 3% | 1.30% (VDD), 1.17% (VSS) | 1.30%, 1.17% | 1.30%, 1.17% | 1.30%, 1.17% | 1.30%, 1.17% |
+| DRC beyond the stock blocks' rules | none | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows | 0 on 189 of 944 windows |
+| LVS (pins traced through the GDS) | clean | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts | 0 opens, 0 shorts |
+| Cycles per bin times LANES | at most 54,000 | 50,752 | 50,752 | 50,752 | 50,752 | 50,752 |
+| Correlator result after the last snapshot read | at most 13 cycles | 13 | 13 | 13 | 13 | 13 |
+| SLVT share of cells | at most 35% | 10.0% routed | 10.0% | 10.0% | 8.6% | 10.2% |
+| Utilization without fill | 50% | 48.9% | 48.9% | 48.9% | 49.7% | 49.0% |
+| Outline | about 4:1, die 88,680 to 88,690 um2 | core 582.228 x 146.88 um, die 88,686.1 um2 | unchanged | unchanged | the same | unchanged |
+| Instances | first estimate 50,000 | 96,794 synthesized, 112,518 routed (without fill and taps) | 112,524 | 112,524 | 99,716 synthesized, 119,885 routed | 101,820 synthesized (mended RTL), 113,464 routed |
+| Bench runs on RTL, synthesized and routed netlist | all pass | 11 of 11 on RTL, 22 of 22 on the netlists | the same | 12 of 12 on RTL, 24 of 24 on the netlists | 12 of 12, 24 of 24 | 12 of 12, 24 of 24 |
+| Early ABORT after a capture with overflow: flags 0x02 | interface, section 3.2 | 71 misses (`make early-abort`) | the same RTL | passes | passes | passes |
+| Request right behind an ABORT refused BUSY, arming after a front-end reset and an early ABORT, one capture error for a split reset | interface, sections 2, 4.1, 5 and 6 | not met (frozen RTL) | not met | not met (20 misses in `make revb-mends`, hang in `make fe-reset-split`) | passes (`make revb-mends`, `revb-unmended`, `fe-reset-split`) | passes (`make eco3-mends`, `eco3-split-synth`, `eco3-split-netlist`, and the bench on both netlists) |
+| Line and branch coverage | at least 90% | 99.4% and 98.9% | the same | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% |
+| Core reset pulses between two clock edges, after START and in every phase | interface, section 6 | pass on RTL and on both netlists | pass | pass | pass | pass |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 | the same | 28 of 30 and 19 of 20 (mutant 99 caught) | 28 of 30 and 19 of 20 (mutant 99 survives) | 28 of 30 and 19 of 20 (mutant 99 survives) |
+| Power at TT, workload | none | 82.3 mW, 58.1 mW of it in the memories (estimate) | 82.7 mW, 58.2 mW (estimate) | 82.7 mW, 58.2 mW (estimate) | 83.1 mW, 58.2 mW (estimate) | 82.8 mW (estimate) |
+| Banned cells of kit release 1.1 | none in the kit release 1.1 builds | 0 | 0 | 0 | 0 | 0 |
+| Cells added, removed and moved by the ECO | at most 4,500 (4%); 0 for the functional ECO | | 6 added, 0 removed, 0 moved (1 swapped in place) | 0, 0 and 0 (15 spare gates rewired, 28 nets rerouted) | new layout | 946 added with the ECO build's 6, 0 removed, 0 moved (940 of its own, 1 spare gate used) |
+| Frozen items: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | 0 changes | 0 changes, base layers and V7 to M9 too | new layout, same outline and pin edges | 0 changes but logic; the new flop is the one new clock sink |
+| Faults of its own configuration caught | all | none listed | 1 of 1 | 2 of 2 | 5 of 5 | 5 of 5 |
 
 The memories have a typical timing view only, so every path through them,
 their power and the IR drop are estimates. The functional ECO build's and
@@ -280,11 +285,12 @@ functional ECO's twelfth, sized by the lane count and the correlator's
 samples per cycle and checking revision B's interface under `ACQ_REVB`,
 constraints for modes func and shift, the flow from RTL to a filled, routed
 GDS, kit release 1.1 built by script, the ECO stage, the functional ECO
-stage, revision B's layout on kit release 1.1, the whole sign-off of the
-builds with the release bars from one clean checkout (r19 for release
-1.2, r21 for release 1.3 with revision B), the hand-off views of all four
-builds and the integration notes (`doc/integration.rst`). The signoff
-pending list is empty.
+stage, revision B's layout on kit release 1.1, the mended ECO stage on
+the functional ECO's layout with its whole sign-off (r22), the whole
+sign-off of the builds with the release bars from one clean checkout (r19
+for release 1.2, r21 for release 1.3 with revision B), the hand-off views
+of all five builds and the integration notes (`doc/integration.rst`). The
+signoff pending list is empty.
 
 Work of the last passes, each in a run record:
 
@@ -321,6 +327,15 @@ Work of the last passes, each in a run record:
   section 7), and its whole sign-off passed (r20). The interface now states
   the arming bound, the boundary of a front-end reset against START and
   the outcome of a request right behind an ABORT.
+- The mended ECO build carries revision B's mends on the frozen routed
+  database (specification, section 16). The capture unit's and the
+  request register's mends are a hand-made netlist patch with one new scan
+  flop and one spare gate. The response queue's 100 registers, whose
+  function the sequencer's mend changes, get their cones from the mended
+  synthesis, mapped again against the start layout's border times and
+  placed in free sites. Repair rounds on the new cells alone closed timing,
+  the routed netlist is proven equal to the mended RTL, and the whole
+  sign-off passed and wrote its record (r22).
 
 Open:
 
@@ -331,25 +346,39 @@ Open:
   fails on their RTL with 71 flag misses (`make early-abort`). A host on
   either build should ignore bit 3 of an aborted RESULT.
 - The frozen build, the kit release 1.1 ECO build and the functional ECO
-  build keep the three faults that revision B mends (integration notes,
-  section 12.1): a CODE_LOAD, CONFIG or START right behind an ABORT that
-  stops an acquisition is served late, a START after a short front-end
-  reset and an early ABORT can lose its first bytes, and a front-end reset
-  taken at two edges by the capture unit can leave an acquisition in
-  CAPTURE until an ABORT or a core reset. `make revb-mends` shows the first
-  two on the functional ECO build's RTL (20 misses) and `make
-  fe-reset-split` the third.
-- The functional ECO's stages (`make eco2`, `eco2-masks`,
-  `eco2-equivalence`, `handoff-eco2`, `handoff-compare`), its spare map and
-  its configuration `signoff/siskin_acq_eco2.toml` stay in the tree, outside
-  `make signoff` and `make ci`, and run by hand at this commit. Release 1.2,
-  commit 2279d1e, is the last whose sign-off judged them (r19).
-- Revision B: its arming bound of 97 cycles after a START lies 0.08 cycles
-  inside the eighth-edge deadline, and the worst measured case (94 cycles)
-  comes from a probe of the RTL that no run repeats. Its worst slew is 5.4
-  ps inside the limit. Mutant 99 survives on it, by an argument of no
-  output difference that is not proven (test plan, section 7.8). The other
-  weaknesses of its cases are listed in the test plan, section 7.8.
+  build keep the three faults that revision B and the mended ECO build
+  mend (integration notes, section 12.1): a CODE_LOAD, CONFIG or START
+  right behind an ABORT that stops an acquisition is served late, a START
+  after a short front-end reset and an early ABORT can lose its first
+  bytes, and a front-end reset taken at two edges by the capture unit can
+  leave an acquisition in CAPTURE until an ABORT or a core reset. `make
+  revb-mends` shows the first two on the functional ECO build's RTL (20
+  misses), and `make fe-reset-split` and `eco3-split-netlist` the third on
+  its RTL and on its routed netlist.
+- The functional ECO build's layout is the mended ECO build's start, so
+  `make eco3` builds it. Its own sign-off (`signoff/siskin_acq_eco2.toml`),
+  `eco2-masks`, `eco2-equivalence`, `handoff-eco2` and `handoff-compare`
+  run by hand; release 1.2, commit 2279d1e, is the last whose sign-off
+  judged them (r19). Revision B's sign-off (`signoff/siskin_acq_revb.toml`)
+  and `handoff-revb` also run by hand since the mended ECO build took its
+  place in `make signoff`; release 1.3, commit a04c191, is the last that
+  judged it (r21).
+- The mended ECO build: its setup slack at SS, +6.9 ps from
+  `m_axis_tready` to `m_axis_tdata[53]`, is the smallest of the builds,
+  and the stage's own timing read +14.5 ps where it aimed at 20 (run r22).
+  The response queue's old logic stays in the layout and drives nothing.
+  The repair rounds react to small changes of the patch: moving one
+  inverter to a spare gate took the added cells from 955 to 940 and moved
+  one start cell, which the stage put back. Its views' stream handshake
+  outputs leave about 15 ps later than the ECO build's (integration notes,
+  section 13.2). Mutant 99 survives on its RTL, as on revision B.
+- Revision B and the mended ECO build carry the same RTL. Its arming
+  bound of 97 cycles after a START lies 0.08 cycles inside the eighth-edge
+  deadline, and the worst measured case (94 cycles) comes from a probe of
+  the RTL that no run repeats. Mutant 99 survives on it, by an argument of
+  no output difference that is not proven (test plan, section 7.8). The
+  other weaknesses of its cases are listed in the test plan, section 7.8.
+  Revision B's worst slew is 5.4 ps inside the limit.
 - Weaknesses of the bench found while the reset pulses were added (test
   plan, section 6.5): the reset run's short core reset meant for
   mid-capture falls while the capture still arms, the phase pulses are
@@ -358,15 +387,16 @@ Open:
   the runs took 35.7 to 39.0 s together (r18), close to the 40 s that the
   sign-off command advises.
 - Mutant 101 stays undecided in the functional ECO build's control draw;
-  the sign-off command proves it equivalent in the other two builds, and
-  the test plan (section 5.3) gives the argument.
+  the sign-off command proves it equivalent in the other builds (the
+  mended ECO build's in run r22), and the test plan (section 5.3) gives
+  the argument.
 - A trial that hangs each memory's clock buffer one level higher cut hold
   buffers to 4,091 and raised setup slack at SS to +90.5 ps, but its clocks
   check did not finish, so it is not in the frozen build (r09, section 5).
   The frozen clock tree cannot change in the ECO builds.
 - The rtl check proves 13,042 of the 16,080 next states (13,041 in the
-  functional ECO build). The others rest on 64 random runs of 20,000
-  cycles. Crossings judge the synchronizers' structure only, and do not
+  functional ECO build, 13,039 of 16,079 in the mended ECO build). The
+  others rest on 64 random runs of 20,000 cycles. Crossings judge the synchronizers' structure only, and do not
   search mode shift.
 - The SRAMs are black boxes in the GDS. The integrator merges their
   layouts, and their figures are estimates (typical timing view only).
@@ -381,26 +411,29 @@ timing, compare the functional ECO's cells and wires with its start, run
 revision B's cases on the unmended RTL, or hold a register inside the block
 across a reset's fall. Short scripts of the project do that (`make
 own-checks`, also run by `make signoff`, which runs the scan shift, the
-layout figures and the banned cells on the ECO build and revision B too,
-then `make early-abort monitor-fault test-bench-params revb-mends
-revb-unmended fe-reset-split`); each is seen to fail on bad inputs in
+layout figures and the banned cells on the ECO build and the mended ECO
+build too, then `make early-abort monitor-fault test-bench-params
+revb-mends revb-unmended fe-reset-split eco3-mends eco3-split-synth
+eco3-split-netlist`); each is seen to fail on bad inputs in
 `tests/own_checks`, on the frozen RTL for the early-ABORT run, on a wrong
-table entry for the derived timing, and on the unmended RTL for revision
-B's cases.
+table entry for the derived timing, on the unmended RTL for revision B's
+cases, and on the functional ECO build's netlists for the split reset.
 
 | Check | Target | Result |
 |---|---|---|
-| `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk), each build (r19, r20) |
+| `scan-shift` | every chain shifts a pattern through in its recorded length | 16 of 16 chains (1,064 to 1,065 flops on clk, 94 on fe_clk), each build (r19, r20, r22); chain 0 holds 1,065 in the mended ECO build |
 | `four-state` | no control output unknown after reset, RTL (review R6) | pass (frozen RTL) |
 | `four-state-netlist` | the same on the synthesized netlist | pass (frozen synthesized netlist) |
-| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0%, each released build (r19); 49.7%, 3.96:1, pins on their edges, 8.6% on revision B (r20) |
-| `banned-cells` | no cell that kit release 1.1 bans | 0 in each build (r19, r20) |
+| `layout-figures` | utilization, aspect ratio, pin sides, SLVT share | 48.9%, 3.96:1, pins on their edges, 10.0%, each released build (r19); 49.7%, 3.96:1, pins on their edges, 8.6% on revision B (r20); 49.0%, 3.96:1, pins on their edges, 10.2% on the mended ECO build (r22) |
+| `banned-cells` | no cell that kit release 1.1 bans | 0 in each build (r19, r20, r22) |
 | `early-abort` | the early-ABORT run fails on the frozen RTL on flag misses alone and passes on the mended RTL | frozen RTL fails with 71 flag misses and no other line; mended RTL passes |
 | `eco2-masks` | no cell added, removed, moved or resized, no net rewired outside the changed set | pass: 0 added, removed, moved or resized, 28 nets rewired, 0 outside the changed set (r19; by hand since revision B) |
 | `monitor-fault` | the port monitor is the first to fail on a copy whose `s_axis_tready` ignores `rst_n`, right at a pulse between two edges, and on a copy whose ABORT sets the capture error flag | the monitor's line is the review run's first fault, right after the first pulse between edges (cycle 879,285); the capture-flag copy, added after the release commit, passes in CI |
 | `test-bench-params` | the bench's derived timing equals a hand-made table for all nine allowed pairs of `ACQ_LANES` and `ACQ_CORR_SAMPLES`, other values are refused, and a two-lane bench fails on the released RTL | 9 of 9 pairs equal the table, LANES = 3 and S = 12 refused, the two-lane bench fails on 9 counter and timing lines alone |
 | `revb-mends` | the early-ABORT run with revision B's bench fails on the functional ECO build's RTL on the eight new cases alone and passes on revision B | 20 lines of 8 cases, no other line; revision B passes (r20) |
 | `revb-unmended` | a copy of revision B without one mend fails the run on that mend's cases alone | without the sequencer's mend 8 lines of 4 cases, without the arming mend 12 lines of 4 cases (r20) |
+| `eco3-mends` | the early-ABORT run with revision B's cases passes on the mended ECO build's sources | pass (r22) |
+| `eco3-split-synth`, `eco3-split-netlist` | the split-reset top hangs the functional ECO build's synthesized and routed netlists with `error_q` held, and the mended ECO build's give one capture error with `error_q` or `read_run_q` held | both functional ECO netlists give no response and STATUS phase 1; both mended ECO netlists pass both holds (r22) |
 | `fe-reset-split` | with `error_q` held one edge across the reset's fall, the functional ECO build's RTL hangs, and revision B gives one capture error with `error_q` or `read_run_q` held | the functional ECO RTL gives no response and STATUS phase 1; revision B passes both (r20) |
 
 `make handoff` checks its own views (pins on their edges, M9 straps, every
@@ -419,9 +452,11 @@ supply), an equivalence proof of that netlist against the RTL, the early
 sign-off on the placed design, the floorplan and scan check, and the tests of
 the flow's checks and of the own checks, and the early-ABORT run on the
 frozen and the mended RTL, the port monitor's fault, the bench's derived
-timing, revision B's design and bench checks, its three cases failing
-without their mends (`revb-mends`, `revb-unmended`, `fe-reset-split`) and
-the tests of the model comparison. `.ci/run` installs what it needs and
+timing, the mended ECO build's design and bench checks, revision B's three
+cases failing without their mends (`revb-mends`, `revb-unmended`,
+`fe-reset-split`), the early-ABORT run on the mended ECO build's sources,
+the split-reset top on both synthesized netlists (`eco3-mends`,
+`eco3-split-synth`) and the tests of the model comparison. `.ci/run` installs what it needs and
 calls it. On a clean checkout of commit 99a974b, with an empty `HOME` and
 beside the release run r21, it took 18 minutes and passed (4 passed, 0
 failed).
@@ -435,7 +470,7 @@ failed).
 | `make cts` | clock trees with the memories on the register tree, scan chains ordered by leaf, repair at SS and FF |
 | `make route` | global route, repair, detailed route |
 | `make final` | repair on extracted wires, fill, DEF, netlist, SPEF, GDS and picture in `build/flow` |
-| `make signoff` | `make final`, `make eco` and `make revb`, then the whole sign-off of the frozen build, the ECO build and revision B and the own checks (`SIGNOFF_FLAGS=--release` applies the release bars and compares the main figures with `runs/signoff.csv`; `--record` renews that file, and the sign-off command takes it only in a run without `--release`) |
+| `make signoff` | `make final`, `make eco` and `make eco3`, then the whole sign-off of the frozen build, the ECO build and the mended ECO build and the own checks (`SIGNOFF_FLAGS=--release` applies the release bars and compares the main figures with `runs/signoff.csv`; `--record` renews that file, and the sign-off command takes it only in a run without `--release`) |
 | `make own-checks` | scan shift, four-state, layout figures and banned cells on the final layout |
 | `make worst-paths` | the worst setup and hold paths with cell, wire and layer shares |
 | `make kit11` | kit release 1.1 copies in `build/kit11` |
@@ -452,6 +487,11 @@ failed).
 | `make test-bench-params` | the bench's derived timing for every allowed `ACQ_LANES` and `ACQ_CORR_SAMPLES`, a refused value, and the released RTL failing a two-lane bench |
 | `make monitor-fault` | the port monitor failing first on two faulty RTL copies |
 | `make revb` | revision B from synthesis to filled GDS on kit release 1.1 in `build/revb/flow`; `make revb-synth` to `revb-final` run single stages |
+| `make eco3-patch` | the mended ECO build's netlist patch: the hand-made part, the changed registers' cones mapped again, the new chain record |
+| `make eco3` | the mended ECO build on the functional ECO's layout in `build/eco3`: new cells placed and routed, repair rounds, fill, GDS, picture, timing per mode and corner |
+| `make eco3-equivalence` | the mended ECO build's routed netlist against the mended RTL (`ECO3_PROVE_NETLIST=FILE` proves another netlist) |
+| `make eco3-mends`, `make eco3-split-synth`, `make eco3-split-netlist` | the early-ABORT run on the build's sources, and the split-reset top on its synthesized and routed netlists |
+| `make handoff-eco3` | hand-off views of the mended ECO build in `build/handoff/eco3` |
 | `make revb-equivalence` | revision B's stitched netlist against the mended RTL |
 | `make revb-mends`, `make revb-unmended`, `make fe-reset-split` | revision B's cases failing without their mends |
 | `make handoff-revb` | hand-off views of revision B in `build/handoff/revb` |
@@ -478,9 +518,9 @@ platform of the installed flow scripts (`$FLOW_HOME`) is the only kit used.
 | `flow/`, `Makefile` | floorplan, grid, scan, placement, clock tree, routing, fill, GDS and their settings |
 | `scripts/` | own checks, bench runner and build helpers |
 | `tools/` | synthesis script, tool hooks and notes |
-| `eco/` | the functional ECO's RTL fix as a patch, and its spare map |
+| `eco/` | the functional ECO's RTL fix as a patch, its spare map, and the mended ECO build's hand-made netlist patch |
 | `revb/` | revision B's three mends as a patch on the functional ECO's |
-| `signoff/` | sign-off configurations of the three builds, locked limits, open items |
+| `signoff/` | sign-off configurations of the five builds, locked limits, open items |
 | `doc/` | specification, interface, numerics, review table, test plan, integration notes |
 | `runs/` | run table and run records |
 | `sim/cells/` | simulation models of the clock gate and the code macro |
