@@ -457,9 +457,8 @@ cases failing without their mends (`revb-mends`, `revb-unmended`,
 `fe-reset-split`), the early-ABORT run on the mended ECO build's sources,
 the split-reset top on both synthesized netlists (`eco3-mends`,
 `eco3-split-synth`) and the tests of the model comparison. `.ci/run` installs what it needs and
-calls it. On a clean checkout of commit 99a974b, with an empty `HOME` and
-beside the release run r21, it took 18 minutes and passed (4 passed, 0
-failed).
+calls it. On a clean checkout of commit f6a537f, with an empty `HOME`, it
+took 16 minutes and passed (4 passed, 0 failed).
 
 ## Main targets
 
