@@ -11,8 +11,8 @@ correlators, and returns the result over 64-bit AXI4-Stream. The block
 
 **The mended ECO build is the build to integrate.** It is an ECO of the
 frozen routed database on kit release 1.1, made on the functional ECO
-build: macros, pins, pin order, outline and every placed cell stay, and 955
-cells are added in free sites, 961 of the budget of 4,500 with the kit
+build: macros, pins, pin order, outline and every placed cell stay, and 940
+cells are added in free sites, 946 of the budget of 4,500 with the kit
 release 1.1 ECO's. It carries all four mends: the early-ABORT overflow
 flag, a request right behind an ABORT refused BUSY instead of served late,
 a capture armed only once the front end has left its reset, and the read
