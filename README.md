@@ -97,14 +97,14 @@ of `runs/signoff.csv`, revision B's from run r20. The own checks passed:
 scan shift, layout figures and banned cells on the three builds, four-state,
 the early-ABORT run, the monitor fault, the bench's derived timing and
 revision B's three cases against the unmended RTL. The commits after
-a04c191 change the documents, the run records and the CI target, which now
-builds the kit release 1.1 copies before it judges revision B.
+a04c191 up to 96f3651 change the documents, the run records and the CI
+target, and the later ones add the mended ECO build (run r22).
 
 What changed since release 1.2:
 
-- Revision B (`make revb`, specification section 15) is new and is the
-  build to integrate. It replaces the functional ECO build in `make
-  signoff`; the functional ECO's stages stay in the tree and run by hand.
+- Revision B (`make revb`, specification section 15) is new and was the
+  release's build to integrate. It replaced the functional ECO build in
+  `make signoff`, and the functional ECO's stages ran by hand.
 - The bench checks revision B's interface under `ACQ_REVB`: the review
   run's boundaries of a front-end reset against START, and the early-ABORT
   run's cases of a request right behind an ABORT and of a START after a
