@@ -74,7 +74,7 @@ ended as below.
    SIGNOFF PASS siskin_acq_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 In the same checkout ``make eco3-equivalence`` proved the routed netlist
-equal to the mended RTL (eqcheck, exit 0, 43 s), and ``scan-shift``,
+equal to the mended RTL (exit 0, 43 s), and ``scan-shift``,
 ``layout-figures``, ``banned-cells``, ``revb-mends``, ``revb-unmended``,
 ``fe-reset-split``, ``eco3-mends``, ``eco3-split-synth``,
 ``eco3-split-netlist`` and ``handoff-eco3`` passed. ``scripts/eco_masks.py``
